@@ -601,3 +601,28 @@ bypass and the error-entry rule of section 2.4, and the epoch and fill rules of
 section 2.3. They also showed that a lost RESTART packet can go undetected
 (Kite-DMA interface specification, section 4.3).
 
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit f62f485, the last commit that changed ``rtl/``.
+It is the RTL of run place-base4 (the placed-timing fixes of commit b321aa2;
+f62f485 only removed a clock-gate wrapper that no unit instantiated).
+
+.. table:: Frozen figures
+
+   ============================  =================================================
+   Item                          Value
+   ============================  =================================================
+   RTL commit                    f62f485
+   Cells in synthesis            160,698 (ORFS synthesis, before scan replacement)
+   TRACKER_ENTRIES               32 (section 2.8)
+   Die                           342.18 x 172.26 um, 58,944 um2
+   Core                          340.02 x 170.1 um, 57,837 um2 (6,297 sites by
+                                 630 rows), 1.08 um inside the die
+   Starting utilization          50% (section 6.1)
+   ============================  =================================================
+
+The outline is the one that 50% starting utilization gives for this RTL
+(section 6.1). A later change to ``rtl/`` needs a reason from a report, a
+review item or a failing test, and its commit message names that reason.

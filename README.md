@@ -38,6 +38,14 @@ kit's typical-only SRAM views are estimates.
 | Setup and hold at SS and FF after detailed route | met | not routed yet | |
 | Static IR drop | at most 3% per rail | not run yet | |
 
+## RTL freeze
+
+The RTL is frozen at commit f62f485 (block specification, section 13):
+160,698 cells in synthesis, TRACKER_ENTRIES = 32, a die of 342.18 x 172.26 um
+(58,944 um2) and a core of 340.02 x 170.1 um (57,837 um2) at 50% starting
+utilization. A later change to `rtl/` needs a reason from a report, a review
+item or a failing test, written in its commit message.
+
 ## Status
 
 The block is not signed off. `signoff` has run only its function checks
@@ -92,7 +100,7 @@ Open (the misses also stand in `signoff/pending`):
 - A lost RESTART packet can go undetected (review table, M1).
 - Icarus cannot parse parts of the RTL, so the four-state reset check
   simulates Yosys's read_slang elaboration in Icarus rather than the RTL.
-- Not yet built: RTL freeze, the ECO for the kit update.
+- Not yet built: the ECO for the kit update.
 
 ## Building and testing
 
