@@ -7,7 +7,7 @@ CONFIG := signoff/kite_dma.toml
 export TMPDIR := /tmp
 
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
-        views ci-place signoff signoff-function checks clean
+        views ci-place signoff signoff-run signoff-function checks clean
 
 all: views
 
@@ -47,11 +47,13 @@ checks:
 	cat build/checks/summary.txt; \
 	exit $$status
 
+# The sign-off run and the own checks run side by side once the views exist;
+# -k lets each finish when the other fails, and make fails if either did.
 signoff: views
-	status=0; \
-	signoff run $(CONFIG) -j 8 --record || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 2 signoff-run checks
+
+signoff-run:
+	signoff run $(CONFIG) -j 8 --record
 
 # ----------------------------------------------------------------------------
 # Continuous integration
