@@ -36,6 +36,7 @@ RESULTS = $(KITE_WORK)/results/asap7/kite_dma/$(FLOW_VARIANT)
 STAMPS = python3 $(KITE_ROOT)/flow/scripts/stage_stamps.py
 define stage
 	for target in $$($(STAMPS) prepare $(FLOW_VARIANT) $(1)); do $(ORFS) $$target || exit 1; done
+	$(2)
 	$(ORFS) $(1)
 	$(STAMPS) record $(FLOW_VARIANT) $(1)
 endef
@@ -53,8 +54,10 @@ place: floorplan
 cts: place
 	$(call stage,cts)
 
+# Detailed routing needs more memory than the machine's 47 GB: check memory
+# and swap before it starts, not when the kernel stops it.
 route: cts
-	$(call stage,route)
+	$(call stage,route,[ -f $(RESULTS)/5_2_route.odb ] || $(KITE_ROOT)/flow/scripts/check_memory.sh)
 
 # Fill, final report with extraction, netlist and the merged GDS
 finish: route
