@@ -60,7 +60,17 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 [[crossing]]
 scheme = "reset"
 from   = ["dma_rst_n", "link_rst_n", "apb_rst_n"]
+modes  = ["func"]
 reason = "asynchronous reset inputs, each released through its own reset synchronizer"
+
+# In scan mode each reset synchronizer passes its raw reset input (the
+# reset_out_n mux of the reset synchronizer), so that the tester drives every
+# reset directly and holds it during shift.
+[[crossing]]
+scheme = "other"
+from   = ["dma_rst_n", "link_rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizers; the tester holds each reset input static while it shifts"
 
 # ------------------------------------------------------------------
 # Power
