@@ -75,10 +75,32 @@ SLVT share 14.4%, insertion delay 454 ps on ``dma_clk`` and 414 ps on
 ``link_clk``. The skew check fails with the placement estimate: 143.2 ps on
 ``dma_clk`` and 60.5 ps on ``link_clk``, against 55 and 50 ps. The 71 ps of
 section 2 came from a tree rebuilt without repair in a session of its own;
-why the tree-stage database reads twice that was not found yet. One suspect,
-not checked: each macro clock pin is 25 fF in its Liberty view (50 fF for a
-register file's two), against about 10 fF of flops on a leaf, and it is
-joined to a register leaf after the tree is balanced.
+why the tree-stage database reads twice that is given in section 4.1.
+
+4.1 Where the skew of the tree-stage database comes from
+---------------------------------------------------------
+
+A probe session (not committed) read ``4_cts.odb`` as the check does (the
+platform's ``setRC.tcl``, placement estimate, SS) and listed every
+``dma_clk`` register clock pin with its leaf net. The 27,815 arrivals run from
+311.1 to 454.3 ps (median 350.8, 1st and 99th percentiles 316.3 and 436.5).
+The latest leaves lie along the south edge, at x = 30 to 45 um and x = 170 to
+190 um, y under 25 um; the earliest in the middle of the west half (x = 75 to
+90 um, y = 66 to 85 um). The thirteen leaves that carry the 21 macro clock
+pins read 351 to 382 ps, in the middle of the spread, so the macro pin load
+is not the cause.
+
+The clock paths show where the time goes. A leaf buffer on the south edge
+(``clkbuf_leaf_1388_dma_clk``, 10.7 fF of load) takes 138.4 ps from the
+output of its level-7 buffer to its own output, and the earliest leaf
+(``clkbuf_leaf_103_dma_clk``, 10.3 fF) 26.0 ps: nearly all of the difference
+is the wire from the level-7 buffer to the leaf buffer. The check estimates
+clock wires with the platform's clock resistance of 51.4 ohm/um, while the
+tree was built for M5 (``set_wire_rc -clock -layer M5`` in
+``flow/scripts/cts_pre.tcl``, 19.3 ohm/um), and the router is held to M4 and
+above for clocks. The estimate therefore makes each long leaf wire about 2.7
+times slower than the builder planned for. The figure that counts is the one
+on the extracted routed block (``make checks`` reads ``6_final.spef``).
 
 5. Not run
 ==========
