@@ -4,13 +4,14 @@
 # ------------------------------------------------------------------------------
 # The detailed router keeps the results of a whole batch of routing windows
 # (about a quarter of the die in its first pass) until the batch ends. On
-# this block that took the router to 44.5 GB on 8 threads (run place-base4,
-# runs/route_base4.rst), on a machine of 47 GB. Without enough memory and
-# swap the kernel kills the router an hour in; this check fails at once.
+# this block the router peaked at 47.8 GB resident with 23.9 GB in swap, 72
+# GB in all, on 8 threads (run place-base4, runs/route_base4.rst), on a
+# machine of 47 GB. Without enough memory and swap the kernel kills the
+# router some way in; this check fails at once.
 #
-# Usage: check_memory.sh [NEEDED_GB]   (default 56)
+# Usage: check_memory.sh [NEEDED_GB]   (default 76)
 set -euo pipefail
-needed_gb=${1:-56}
+needed_gb=${1:-76}
 meminfo=${KITE_MEMINFO:-/proc/meminfo}
 if [[ ! -r $meminfo ]]; then
   echo "check_memory: cannot read $meminfo" >&2

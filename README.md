@@ -108,9 +108,9 @@ The project needs the tools of the machine image: Yosys with read_slang,
 Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7
 platform, and the `signoff` command, which is the project's sign-off.
 `rumur` (Debian package) is needed only for `make model`.
-Detailed routing (`make route`) needs about 56 GB of memory and swap: the
-router held 44.5 GB in the first pass of run place-base4. On a machine of 47
-GB, add swap on a file outside the repository (`fallocate`, `mkswap`,
+Detailed routing (`make route`) needs about 76 GB of memory and swap: the
+router of run place-base4 peaked at 47.8 GB resident and 23.9 GB in swap. On
+a machine of 47 GB, add swap on a file outside the repository (`fallocate`, `mkswap`,
 `swapon`); `flow/scripts/check_memory.sh` stops the route stage before the
 router starts when memory and swap are short.
 
