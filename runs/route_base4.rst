@@ -102,8 +102,11 @@ above for clocks. The estimate therefore makes each long leaf wire about 2.7
 times slower than the builder planned for. The figure that counts is the one
 on the extracted routed block (``make checks`` reads ``6_final.spef``).
 
-5. Not run
-==========
+5. Detailed routing
+===================
+
+5.1 First attempt, stopped for memory
+-------------------------------------
 
 Detailed routing started from ``5_1_grt.odb`` on 8 threads. Pin access
 found every macro pin this time, and the first pass reported no violations at
@@ -115,10 +118,82 @@ found every macro pin this time, and the first pass reported no violations at
    elapsed time = 00:04:35, memory = 32235.64 (MB).
 
 With 39 of the machine's 47 GB in use it was stopped before the kernel would
-kill it, so no detailed route, fill, GDS, extraction or ``signoff`` run of
-this database exists yet. The trial run grew the same way (20 and 36 GB at
-10% and 20%). On 4 threads the same database reached 17.4 GB at 10% of the
-first pass (18.2 GB on 8), so the growth follows the progress of the pass and
-not the thread count; at this rate the pass would need well over the
-machine's memory. Swap and smaller routing windows were not tried. The next
-run starts from the saved global-route database.
+kill it. The trial run grew the same way (20 and 36 GB at 10% and 20%), and
+on 4 threads the same database reached 17.4 GB at 10% of the first pass
+(18.2 GB on 8).
+
+5.2 Diagnosis
+-------------
+
+The router works through the die in windows, grouped in batches, and writes
+a batch's results into the design only when every window of the batch is
+done; its public source sets a batch of up to 1,024 windows (read there, not
+in this build). With 600 x 302 gcells this block has some 3,800 first-pass
+windows of 7 x 7 gcells, so a batch would be about a quarter of the pass.
+Two things in the log fit this and not a leak: the violation count stays 0
+until the first batch is written (30% with 11,603 violations), and memory
+rises by about 14 GB per tenth only up to there, then flattens (39.0 GB at
+30%, 43.5 at 60%, 47.5 at 100%). The batch size is not an option of
+``detailed_route``, so the fix was memory: a 44 GB swap file on the machine,
+outside the repository. ``flow/scripts/check_memory.sh`` now stops
+the route stage at once on a machine with less than 76 GB of memory and swap.
+
+5.3 Second attempt, routed
+--------------------------
+
+The same ``5_1_grt.odb`` on 8 threads, with the swap file, routed in 95
+minutes (1 h 25 min in the router after 7 min of pin access). The router
+peaked at 47.8 GB resident with up to 23.9 GB in swap; the swap traffic stayed
+at a few MB/s and the router held about 780% CPU, so the swap cost little
+time. No antenna violation was found (``check_antennas``: 0 nets, 0 pins),
+so no repair round followed.
+
+.. table:: Detailed routing passes, run place-base4
+
+   =========  ==========  ===============  ==========
+   Pass       Violations  Wire length um   Vias
+   =========  ==========  ===============  ==========
+   0          59,571      1,273,173        1,957,869
+   1          7,134       1,267,573        1,911,582
+   2          5,107       1,266,985        1,907,895
+   3          147         1,267,120        1,908,643
+   4          2           1,267,117        1,908,564
+   5 (tiles)  0           1,267,117        1,908,563
+   =========  ==========  ===============  ==========
+
+M2 to M7 carry the wires (M2 276 mm, M3 359, M4 352, M5 68, M6 215, M7 3.4);
+M1, M8 and M9 carry none. Fill placed 204,292 filler and decap cells; the
+cell area is 30,718 um2, 53% of the core.
+
+6. Finish
+=========
+
+``make -f flow/flow.mk finish`` took 12 minutes: fill (13 s), the final
+report with extraction (7 min), the GDS merge (19 s) and the project's
+final report and pictures. The project's final report reads the extracted
+SPEF once for both corners (``kite_final_timing.rpt``)::
+
+   clock      check      wns_ps       tns_ps  endpoints
+   dma_clk    setup         9.2          0.0      57526
+   dma_clk    hold        -10.1       -264.7      57478
+   link_clk   setup       215.2          0.0       2906
+   link_clk   hold          3.0          0.0       2902
+   apb_clk    setup       908.2          0.0        239
+   apb_clk    hold          8.0          0.0        202
+
+Setup gained 6.3 ps on ``dma_clk`` from the global-route estimate (+2.9 ps).
+Hold lost 11.3 ps (from +1.2 ps): 66 endpoints miss, the worst a scan input
+(``u_ring_engine/tx_descriptor[243]``, SI, -10.1 ps at FF) fed through one hold
+buffer from a flop 70 ps earlier on the tree.
+
+.. figure:: images/route_layout.png
+
+   Routed layout of run place-base4 (``6_final.odb``).
+
+.. figure:: images/route_congestion.png
+
+   Routing congestion of run place-base4.
+
+.. figure:: images/route_density.png
+
+   Placement density of run place-base4 after routing.

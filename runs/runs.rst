@@ -12,7 +12,9 @@ clock tree, in ps, and TNS the total negative setup slack (ns in the
 placement_full.rst runs, ps in the others). Overflow is the weighted
 congestion of global placement.
 Runs after the clock tree use propagated clocks; overflow there is that of
-global routing.
+global routing. The routed row gives the project's final report with the
+extracted parasitics (not ``signoff``'s figures), and DRC the router's
+violation count after its last pass.
 
 .. table:: Runs
 
@@ -34,6 +36,7 @@ global routing.
    place-base4       timing fixes          CTS        0.0        0         -54.5                            route_base4.rst
    place-base4       timing fixes          global     +2.9       0         +1.2    0                        route_base4.rst
    place-base4       timing fixes          DR stopped                                                     route_base4.rst
+   place-base4       timing fixes          routed     +9.2       0         -10.1   0         0    30,718      route_base4.rst
    route-trial       as place-base3        CTS        -47.7      -3404     +11.5                            route_trial.rst
    route-trial       as place-base3        global     -30.1      -1072     +10.3   0                        route_trial.rst
    route-trial       as place-base3        DR failed                                                      route_trial.rst
