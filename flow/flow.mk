@@ -65,6 +65,42 @@ finish: route
 	$(MAKE) -f $(THIS_MAKE) final-report final-images
 
 # ------------------------------------------------------------------------------
+# Hold ECO on the routed block, in a variant of its own
+# ------------------------------------------------------------------------------
+
+# The last hold misses are repaired on the routed, filled database of
+# FLOW_VARIANT with its extracted parasitics (flow/scripts/eco_hold.tcl),
+# written to FLOW_VARIANT_hold, and given ORFS's final report and GDS there.
+# Not yet part of 'views' and 'signoff': its first run was stopped in
+# detailed routing (runs/route_base4.rst, section 7).
+# The ECO reruns only when the content of its inputs changed: the routed
+# database, the script and the margin.
+ECO_VARIANT      = $(FLOW_VARIANT)_hold
+ECO_RESULTS      = $(KITE_WORK)/results/asap7/kite_dma/$(ECO_VARIANT)
+KITE_HOLD_MARGIN ?= 8
+ECO_STAMP        = $(ECO_RESULTS)/eco_hold.stamp
+ECO_INPUTS_HASH  = cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc \
+                   $(KITE_ROOT)/flow/scripts/eco_hold.tcl | sha1sum | cut -c1-40; \
+                   echo margin=$(KITE_HOLD_MARGIN)
+
+.PHONY: eco-hold
+eco-hold: finish
+	@mkdir -p $(ECO_RESULTS)
+	@hash="$$($(ECO_INPUTS_HASH))"; \
+	if [ -f $(ECO_STAMP) ] && [ -f $(ECO_RESULTS)/6_final.gds ] && \
+	   [ "$$hash" = "$$(cat $(ECO_STAMP))" ]; then \
+	  echo "eco-hold: inputs unchanged, $(ECO_VARIANT) kept"; exit 0; fi; \
+	rm -f $(ECO_STAMP) $(ECO_RESULTS)/6_*; \
+	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_route.odb && \
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc && \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_hold KITE_BASE_RESULTS=$(RESULTS) \
+	    KITE_HOLD_MARGIN=$(KITE_HOLD_MARGIN) && \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(ECO_VARIANT) && \
+	echo "$$hash" > $(ECO_STAMP)
+
+# ------------------------------------------------------------------------------
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner
 # ------------------------------------------------------------------------------
 

@@ -197,3 +197,35 @@ buffer from a flop 70 ps earlier on the tree.
 .. figure:: images/route_density.png
 
    Placement density of run place-base4 after routing.
+
+7. Hold ECO, first trial
+========================
+
+``flow/scripts/eco_hold.tcl`` repairs hold on the routed, filled database
+with the extracted parasitics at both corners, and routes only what changed
+(``make -f flow/flow.mk eco-hold``, variant ``base_hold``). On run
+place-base4 at a margin of 8 ps, with the project's final report's timing
+(one SPEF read for both corners)::
+
+   eco_hold: before repair
+   worst slack min -10.1
+   worst slack max 9.2
+   eco_hold: hold violators 66
+   [INFO RSZ-0046] Found 553 endpoints with hold violations.
+   eco_hold: after repair, before legalization and routing
+   worst slack min 8.0
+   worst slack max 9.2
+   eco_hold: 543 new cells, 0 resized or moved, 1085 nets touched, 0 wires destroyed
+
+The 553 endpoints are those inside the 8 ps margin; setup did not move.
+Legalization moved only the new cells (every other cell locked), at most
+8.2 um. "0 wires destroyed": the repair had already taken the wires off the
+nets it split. The first attempt then stopped in incremental global routing
+with GRT-0116 (congestion), since the routed wires already fill gcells; the
+script now sources the platform's routing layers and adjustment and allows
+congestion there, leaving the overflow to the detailed router. The second
+attempt reached detailed routing, whose first pass again works over the
+whole die: 20% in 6 min 41 s with 25.7 GB. It was stopped there, because the
+whole ``signoff`` run on ``base`` was using the other 20 GB of memory and
+the router would have needed about 70 GB as in section 5. The ECO is not yet
+part of ``make views`` or ``make signoff``.

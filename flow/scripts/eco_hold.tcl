@@ -1,0 +1,121 @@
+# ------------------------------------------------------------------------------
+# eco_hold.tcl  Hold repair on the routed, filled block, as a scripted stage
+# ------------------------------------------------------------------------------
+# Run by 'make -f flow/flow.mk eco-hold' through ORFS's 'run' target in the
+# variant FLOW_VARIANT_hold. Its 5_route.odb and .sdc are copies of the base
+# variant's 6_1_fill.odb and .sdc; the base variant's extracted 6_final.spef
+# gives the parasitics of every unchanged net at both corners.
+#
+# A round: remove the fill, start incremental global routing, repair hold
+# with the extracted parasitics, legalize the new and resized cells with
+# every other cell locked, destroy the wires of each net whose pins were added
+# or moved, end incremental global routing, detailed route, fill, connect the
+# supplies, and write 6_1_fill.odb and .sdc for ORFS's final report and GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set spef $::env(KITE_BASE_RESULTS)/6_final.spef
+set margin $::env(KITE_HOLD_MARGIN)
+set block [ord::get_db_block]
+
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+puts "eco_hold: before repair"
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+puts "eco_hold: hold violators [sta::endpoint_violation_count min]"
+
+# Record each instance's master and location, to find what repair and
+# legalization change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The routing layers and adjustment of the global-route stage. On the
+# routed block the incremental router reports congestion where the wires of
+# detailed routing already fill gcells (GRT-0116); the detailed router
+# resolves that locally, so congestion is allowed here.
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+repair_timing -hold -hold_margin $margin -verbose
+
+puts "eco_hold: after repair, before legalization and routing"
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+puts "eco_hold: hold violators [sta::endpoint_violation_count min]"
+
+# Only new and resized cells may move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins were added, resized or moved lose their wires
+set touched [dict create]
+set new_count 0
+set changed_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr changed_count
+  } else {
+    incr new_count
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_hold: $new_count new cells, $changed_count resized or moved,\
+  [dict size $touched] nets touched, $destroyed wires destroyed"
+
+global_route -end_incremental -allow_congestion
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+if {![design_is_routed]} {
+  error "eco_hold: the design has unrouted nets after detailed routing"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
