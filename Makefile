@@ -7,7 +7,7 @@ CONFIG := signoff/kite_dma.toml
 export TMPDIR := /tmp
 
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
-        views ci-place signoff signoff-run signoff-function checks clean
+        eco-hold views ci-place signoff signoff-run signoff-function checks clean
 
 all: views
 
@@ -32,7 +32,7 @@ signoff-function:
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
-synth floorplan place cts route finish views ci-place:
+synth floorplan place cts route finish eco-hold views ci-place:
 	$(MAKE) -f flow/flow.mk $@ NUM_CORES=8
 
 # ----------------------------------------------------------------------------
@@ -43,7 +43,8 @@ checks:
 	status=0; \
 	$(MAKE) -f checks/rtl.mk checks-rtl || status=1; \
 	$(MAKE) -f checks/layout.mk checks-layout || status=1; \
-	cat build/checks/*.txt > build/checks/summary.txt; \
+	cat $$(ls build/checks/*.txt | grep -v '/summary.txt$$') > build/checks/summary.tmp; \
+	mv build/checks/summary.tmp build/checks/summary.txt; \
 	cat build/checks/summary.txt; \
 	exit $$status
 

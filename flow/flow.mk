@@ -71,8 +71,6 @@ finish: route
 # The last hold misses are repaired on the routed, filled database of
 # FLOW_VARIANT with its extracted parasitics (flow/scripts/eco_hold.tcl),
 # written to FLOW_VARIANT_hold, and given ORFS's final report and GDS there.
-# Not yet part of 'views' and 'signoff': its first run was stopped in
-# detailed routing (runs/route_base4.rst, section 7).
 # The ECO reruns only when the content of its inputs changed: the routed
 # database, the script and the margin.
 ECO_VARIANT      = $(FLOW_VARIANT)_hold
@@ -104,16 +102,17 @@ eco-hold: finish
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner
 # ------------------------------------------------------------------------------
 
+# The block that is handed off and signed off is the closing ECO's
 VIEWS ?= $(KITE_ROOT)/build/views
 
-views: finish
+views: eco-hold
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds  $(VIEWS)/kite_dma.gds
-	cp $(RESULTS)/6_final.v    $(VIEWS)/kite_dma.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/kite_dma.spef
+	cp $(ECO_RESULTS)/6_final.gds  $(VIEWS)/kite_dma.gds
+	cp $(ECO_RESULTS)/6_final.v    $(VIEWS)/kite_dma.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/kite_dma.spef
 	cp $(KITE_ROOT)/flow/constraints/kite_dma_*.sdc $(VIEWS)/
 	for corner in WC TC BC; do \
-	  $(ORFS) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/write_views.tcl \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/write_views.tcl \
 	      RUN_LOG_NAME_STEM=7_views_$$corner KITE_CORNER=$$corner KITE_VIEWS=$(VIEWS) || exit 1; \
 	done
 

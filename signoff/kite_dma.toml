@@ -6,14 +6,16 @@ include = "signoff/kite_dma.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The flow variant whose results are judged
+# The flow variant that synthesizes, places and routes the block, and the
+# variant of its closing ECO on the routed database, which is handed off
 [vars]
 variant = "base"
+final   = "base_hold"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"
-odb   = "build/flow/results/asap7/kite_dma/$variant/6_final.odb"
-gds   = "build/flow/results/asap7/kite_dma/$variant/6_final.gds"
+odb   = "build/flow/results/asap7/kite_dma/$final/6_final.odb"
+gds   = "build/flow/results/asap7/kite_dma/$final/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -44,6 +46,41 @@ name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------
+# Constant outputs and unread inputs (Kite-DMA interface specification)
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arburst", "axi_awburst"]
+reason = "every burst is INCR (interface specification, section 1.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+          "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "reads are 1 to 4 beats (ARLEN 0 to 3) and writes 1 to 8 beats (AWLEN 0 to 7), so the upper length bits are 0 (interface specification, section 1.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arsize[0]", "axi_awsize"]
+reason = "reads are 32 or 8 bytes a beat (ARSIZE 5 or 3, bit 0 always 1) and writes 32 bytes (AWSIZE 5) (interface specification, section 1.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid[1]", "axi_awid[2]", "axi_awid[3]", "axi_awid[4]", "axi_awid[5]"]
+reason = "writes use only the IDs of table 1.2.1, which differ in bit 0 alone (interface specification, section 1.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr bits 1 and 0 are ignored (interface specification, section 1.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the bridge starts a transfer on apb_psel in the setup phase and holds apb_pready low until the response returns, so the access phase that apb_penable marks adds nothing"
+
+# ------------------------------------------------------------------
 # Scan, added after synthesis
 # ------------------------------------------------------------------
 
@@ -71,6 +108,32 @@ scheme = "other"
 from   = ["dma_rst_n", "link_rst_n", "apb_rst_n"]
 modes  = ["shift"]
 reason = "scan mode bypasses the reset synchronizers; the tester holds each reset input static while it shifts"
+
+# The APB bridge crosses between apb_clk and dma_clk by a request and
+# acknowledge handshake (Kite-DMA block specification, section 4).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.apb_down_seen_q", "u_apb_bridge.apb_request_q",
+          "u_apb_bridge.dma_acknowledge_q", "u_apb_bridge.dma_armed_q"]
+reason = "handshake flags of the APB bridge, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset_sync.reset_stage2_q"]
+to     = ["u_apb_bridge.u_apb_alive_sync.sync_stage1_q"]
+reason = "the synchronized APB reset, taken into dma_clk as a level through a two-flop synchronizer so the dma side sees the APB side go down"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.apb_address_q", "u_apb_bridge.apb_write_q", "u_apb_bridge.apb_write_data_q"]
+to     = ["u_apb_bridge.register_address", "u_apb_bridge.register_write", "u_apb_bridge.register_write_data"]
+reason = "request fields held stable on the APB side from before the request flag rises until the acknowledge returns; the dma side captures them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.dma_read_data_q", "u_apb_bridge.dma_error_q"]
+to     = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "response held stable on the dma side while the acknowledge is up; the APB side takes it only after the synchronized acknowledge"
 
 # ------------------------------------------------------------------
 # Power
