@@ -30,13 +30,15 @@ kit's typical-only SRAM views are estimates.
 | Placed WNS at SS, dma_clk | within about 5% of the period (-55 ps) | -32.0 ps | 1fd81aa, run place-base4 |
 | Placed WNS at SS, link_clk | within about 5% of the period (-50 ps) | +231.4 ps | 1fd81aa, run place-base4 |
 | Utilization | 50% at the start | 50% after placement (29,119 um2 of 57,840 um2) | 1fd81aa, run place-base4 |
-| SLVT share | at most 35% of instances | 14.4% after the clock tree | 23729ff, `check-layout-targets` on run place-base4 |
-| Scan chains | 19 chains shift intact | 19 of 19 after the clock tree (29,027 flops) | 23729ff, `check-scan-shift` on run place-base4 |
-| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 143.2 and 60.5 ps, placement estimate | 23729ff, `check-layout-targets` on run place-base4 |
+| SLVT share | at most 35% of instances | 14.2% of the routed block | 24481eb, `make checks` on run place-base4 |
+| Scan chains | 19 chains shift intact | 19 of 19 on the routed netlist (29,027 flops) | 24481eb, `make checks` on run place-base4 |
+| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 70.9 ps (miss) and 28.3 ps, extracted | 24481eb, `make checks` on run place-base4 |
+| Insertion delay | at most 480 ps | 333.4 ps dma_clk, 276.6 ps link_clk, extracted | 24481eb, `make checks` on run place-base4 |
 | Routing layers | M1 to M7, M8 and M9 for power | set in the flow, 0 overflow at global route | 7f4e37b, run place-base4 |
 | Setup and hold at SS and FF after global route | met | +2.9 ps setup, +1.2 ps hold (global-route estimate) | 7f4e37b, run place-base4 |
-| Setup and hold at SS and FF after detailed route | met | not routed yet | |
-| Static IR drop | at most 3% per rail | not run yet | |
+| Setup and hold at SS and FF after detailed route | met | setup +9.2 ps; hold -10.1 ps on 65 endpoints (miss) | 24481eb, `signoff` run of `runs/signoff_base4.rst` |
+| Detailed routing | no violations | 0 violations after 6 passes, 95 minutes | 24481eb, run place-base4 |
+| Static IR drop | at most 3% per rail | 15.5% VDD, 14.1% VSS (miss) at 165 mW | 24481eb, `signoff` run of `runs/signoff_base4.rst` |
 
 ## RTL freeze
 
