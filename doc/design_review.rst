@@ -49,12 +49,12 @@ Bench runs are named by their ``+test=`` argument.
    B1    Macros with 10 um channels do not fit, and    high      Two macro tiers from the LEF outlines, 18 um  floorplan of run place-base, CI
          rows under 14 um get no taps                            channels in front of pin edges                floorplan check
    B2    The tunnel's 576 wires over the macro tiers   high      Tunnel pins over 94 um, sparse M6 straps,     congestion map of run place-base;
-         saturate M6                                             free middle strip, M4 reserved at macro pin   global route not run yet
+         saturate M6                                             free middle strip, M4 reserved at macro pin   0 overflow, run place-base4
                                                                  edges
    B3    Standard-cell area was underestimated, so     medium    Core sized from scan flop and cell areas, to  first synthesis (runs), outline
          utilization started near 55%                            be recomputed from the first synthesis        recomputed in the plan, section
                                                                                                                6.1
-   B4    Macro power left out the Liberty clock-pin    medium    Grid sized for Liberty power plus the given   still open (ir check not run yet)
+   B4    Macro power left out the Liberty clock-pin    medium    Grid sized for Liberty power plus the given   open: ir ran, 15.5% drop
          energy                                                  figures
    B5    Tunnel columns beside staging macros lost     medium    Macro rows start 16 um from the west and      density map of run place-base
          their rows                                              east edges, tunnel columns 16 um wide

@@ -80,11 +80,12 @@ gone. The checks that really missed are the six "open" ones.
   bits, size bits and write ID bits that the interface specification fixes
   (section 1.2), and the unread inputs are ``apb_paddr[1:0]`` (ignored by
   section 1.4) and ``apb_penable``. They are now listed under [[allow]] with
-  those reasons. Not yet judged again.
+  those reasons, and ``signoff run ... --only structure,crossings -D
+  final=base`` on the same database passed structure (7 of 7 items).
 - crossings: the APB bridge's handshake flags (synchronizer), the APB reset
   taken into dma_clk as a level (synchronizer) and the request and response
-  fields (qualified) are now listed with their reasons. Not yet judged
-  again.
+  fields (qualified) are now listed with their reasons; the same partial run
+  passed crossings (8 of 8 items, 255 s).
 - electrical: the scan_mode port, held constant in each mode, drives the
   reset bypass muxes of every reset synchronizer across the die unbuffered,
   since the flow's repair leaves a net under case analysis alone. Ten scan

@@ -159,6 +159,78 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# The router found no access point on a pin beside a new cell whose net
+# kept its old wires (DRT-1231 on u_xlate/u_plru/tree_q[556]/SE, run
+# place-base4). The signal nets of every cell within 0.5 um of a new or
+# changed cell are routed again too.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set bin 5000
+set halo 500
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbour_nets 0
+foreach changed $changed_boxes {
+  lassign $changed x0 y0 x1 y1
+  set x0 [expr {$x0 - $halo}]
+  set y0 [expr {$y0 - $halo}]
+  set x1 [expr {$x1 + $halo}]
+  set y1 [expr {$y1 + $halo}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} {
+        continue
+      }
+      foreach inst [dict get $bins "$bx,$by"] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+          }
+          if {![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco_hold: $neighbour_nets nets of neighbouring cells routed again"
+
+# Pins that the router reported without an access point (DRT-1231) in an
+# earlier round, though nothing beside them changed: their nets are routed
+# again too, as the router then finds access afresh.
+set access_pins {
+  {u_xlate/u_plru/tree_q\[556\]$_DFFE_PP_} SE
+}
+foreach {inst_name pin_name} $access_pins {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_hold: no instance $inst_name"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  dict set touched [$net getName] $net
+  puts "eco_hold: net [$net getName] of $inst_name/$pin_name routed again"
+}
+
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -173,6 +245,7 @@ puts "eco_hold: $new_count new cells, $changed_count resized or moved,\
 # A trial of the repairs alone stops here
 if {[info exists ::env(KITE_ECO_TRIAL)]} {
   puts "eco_hold: trial, stopped before routing"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_trial.odb
   exit
 }
 
