@@ -102,17 +102,19 @@ eco-hold: finish
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner
 # ------------------------------------------------------------------------------
 
-# The block that is handed off and signed off is the closing ECO's
+# The views are those of the block that the sign-off configuration judges:
+# the routed FLOW_VARIANT until the closing ECO has had a whole sign-off run
+# of its own (runs/route_base4.rst, section 7)
 VIEWS ?= $(KITE_ROOT)/build/views
 
-views: eco-hold
+views: finish
 	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds  $(VIEWS)/kite_dma.gds
-	cp $(ECO_RESULTS)/6_final.v    $(VIEWS)/kite_dma.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/kite_dma.spef
+	cp $(RESULTS)/6_final.gds  $(VIEWS)/kite_dma.gds
+	cp $(RESULTS)/6_final.v    $(VIEWS)/kite_dma.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/kite_dma.spef
 	cp $(KITE_ROOT)/flow/constraints/kite_dma_*.sdc $(VIEWS)/
 	for corner in WC TC BC; do \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/write_views.tcl \
+	  $(ORFS) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/write_views.tcl \
 	      RUN_LOG_NAME_STEM=7_views_$$corner KITE_CORNER=$$corner KITE_VIEWS=$(VIEWS) || exit 1; \
 	done
 

@@ -227,5 +227,38 @@ congestion there, leaving the overflow to the detailed router. The second
 attempt reached detailed routing, whose first pass again works over the
 whole die: 20% in 6 min 41 s with 25.7 GB. It was stopped there, because the
 whole ``signoff`` run on ``base`` was using the other 20 GB of memory and
-the router would have needed about 70 GB as in section 5. The ECO is not yet
-part of ``make views`` or ``make signoff``.
+the router would have needed about 70 GB as in section 5.
+
+7.1 Later rounds
+----------------
+
+The first whole sign-off run (``runs/signoff_base4.rst``) added two repairs
+to the script: a buffer on each port that meets logic with none between, and
+a slew repair with ``scan_mode`` free. The trial of the repairs alone
+(``KITE_ECO_TRIAL``, stopped before routing)::
+
+   eco_hold: 13 port buffers
+   [INFO RSZ-0034] Found 10 slew violations.
+   [INFO RSZ-0038] Inserted 8 buffers in 10 nets.
+   [INFO RSZ-0046] Found 554 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 547 hold buffers.
+   eco_hold: hold violators 0
+
+with hold at +8.0 ps and setup at +9.2 ps before routing. The 13 buffered
+ports are ``scan_mode``, ``scan_in[15]`` and 11 scan outputs; the first draft
+of the rule also buffered the 24 tie-driven constant outputs, which need
+none, and now leaves them.
+
+The second full round (8 threads, 44 + 16 GB of swap) stopped 40% into the
+router's first pass with::
+
+   [ERROR DRT-1231] Pin u_xlate/u_plru/tree_q\[556\]$_DFFE_PP_/SE does not have access point
+
+The script had already routed again the signal nets of every cell within
+0.5 um of a new cell (7,819 nets). A probe of the trial's placed database
+showed the flop, its neighbours and its scan-enable net's wires exactly as in
+``base``: nothing beside it had changed. The third round also destroys the
+wires of that pin's net (``net30810``, 49 pins), and passed the point where
+the second stopped (60% of the first pass with 10,628 violations at 06:27).
+Its result is not recorded yet, and the ECO variant has had no sign-off run,
+so ``make views`` and the sign-off configuration still take ``base``.

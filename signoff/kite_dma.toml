@@ -7,10 +7,12 @@ design  = "design.json"
 patience = 4
 
 # The flow variant that synthesizes, places and routes the block, and the
-# variant of its closing ECO on the routed database, which is handed off
+# variant whose routed database is judged. The closing ECO's variant,
+# base_hold (make -f flow/flow.mk eco-hold), is judged with -D final=base_hold
+# until it has had a whole run of its own.
 [vars]
 variant = "base"
-final   = "base_hold"
+final   = "base"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"

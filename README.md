@@ -50,52 +50,57 @@ item or a failing test, written in its commit message.
 
 ## Status
 
-The block is not signed off. `signoff` has run only its function checks
-(lock, design, bench, coverage, mutants), the size check and `--early` on the
-placed database, and they pass. No routed database exists yet, so the full
-`signoff` run, the hand-off views and the layout checks on the routed block
-have not run.
+The block is not signed off. The first whole `signoff` run judged the
+routed block of run place-base4 in both modes at SS, TT and FF
+(`runs/signoff_base4.rst`, `make signoff` at commit 24481eb). Its verdict
+was SIGNOFF FAIL: 10 checks passed, 15 failed only on stale rows of
+`signoff/pending` under which nothing failed (those rows are now removed),
+and six missed. The own checks ran beside it on the extracted block.
 
 Closed:
 
 - The complete RTL at full size, with TRACKER_ENTRIES = 32, passes its
-  eleven bench runs, and the throughput and latency figures meet the
-  specification. Coverage passes its 90% bars. Mutants pass with 49 caught,
-  1 equivalent and 1 survivor (mutant 98, which changes only an order that
-  the specification leaves free), 346 s at `-j 3`, commit 8751672.
-- Both Murphi models pass in about two minutes (`make model`), and each of ten
-  planted faults and the model without the fill replay fail.
-- Placed timing at SS meets the 5% bound after the RTL fixes of run
-  place-base4 (`runs/placement_full.rst`, section 5).
+  bench runs on RTL and on the routed netlist (`signoff`'s bench and
+  gatesim), and the throughput and latency figures meet the specification.
+  Coverage passes its 90% bars and is in CI. Mutants pass with 49 caught, 1
+  equivalent and 1 survivor (mutant 98, which changes only an order that the
+  specification leaves free).
+- Equivalence of the routed netlist with the RTL and the synthesized netlist
+  (`equiv`, `rtl`; 22 of 90,378 points rest on random runs), DRC on the
+  sampled windows, the connectivity trace that stands in for LVS, routing,
+  grid, placement, macros, power, parasitics and the SDC checks pass.
+- Detailed routing of the full design: 0 violations after six passes in 95
+  minutes, with a swap file for the router's 72 GB (`runs/route_base4.rst`,
+  section 5); setup +9.2 ps at SS.
+- Own checks on the routed block: 19 of 19 scan chains shift intact, reset
+  X-check 0 unknown bits, lookup latency 4 cycles, sequence update 1 cycle,
+  utilization 53.1%, SLVT 14.2%, link_clk skew 28.3 ps, insertion within
+  480 ps.
 - On a clean clone with an empty HOME, `.ci/run` passed all six steps at
-  commit 1fd81aa in 24 minutes: function (with coverage and mutants), lint,
-  reference model, placement through global placement, `signoff --early` and
-  the floorplan check.
-- The clock tree step, with the macro clock pins hung on the register tree
-  and the SDC read again after the tree, and global routing have run on the
-  full design (run place-base4): no overflow, and setup and hold met with
-  the global-route estimate.
+  commit 1fd81aa in 24 minutes.
+- RTL freeze is declared (section above).
 
-Open (the misses also stand in `signoff/pending`):
+Open (the misses also stand in `signoff/pending`, or are mended and not yet
+judged again):
 
-- Detailed routing, fill, GDS, the hand-off views (`make views`) and the
-  whole `signoff` run have not been reached on the current RTL. The first
-  trial (`runs/route_trial.rst`) failed in detailed routing on macro pins
-  that lay off the M4 tracks; the macros are now placed on the track grid.
-  The detailed route of run place-base4 reached every pin and had no
-  violations at 20% of its first pass, but its memory grew by about 14 GB per
-  tenth of the pass on 8 threads, and it was stopped at 39 of 47 GB
-  (`runs/route_base4.rst`).
-- Hold took about 12,800 buffers at the tree step and 2,700 more after
-  global routing, most of them on shift paths between scan flops on
-  different clock leaves (`runs/route_base4.rst`). The own skew check reads 143.2 ps on `dma_clk` and
-  60.5 ps on `link_clk` on the tree-stage database (placement parasitics),
-  against limits of 55 and 50 ps; insertion delay (454 and 414 ps) is within
-  its 480 ps.
+- Static IR drop 15.5% on VDD and 14.1% on VSS against 3%: 165 mW over the
+  die is 2.8 W/mm2 and the average drop is 47 mV, so the grid below M5 is
+  short everywhere. A denser grid is a floorplan change and a new run.
+- dma_clk: skew 70.9 ps against 55 ps (own check) and clock slew 96.7 ps at
+  TT against 60 ps on 66 pins (`signoff` clocks): leaves on the south edge
+  hang on long wires from their level-7 buffers. A new tree and a new run.
+- Hold -10.1 ps at FF on 65 endpoints, slew 0.80 ns on the unbuffered
+  scan_mode net, and 10 scan ports that meet a flop with no buffer: the
+  closing ECO (`make -f flow/flow.mk eco-hold`, `runs/route_base4.rst`,
+  section 7) repairs all three on the routed database. Its trial took hold
+  to +8.0 ps before routing; its detailed route and a sign-off run of its
+  variant are not finished (section 7 of that record).
+- Structure (24 constant outputs, 3 unread inputs) and crossings (81 in the
+  APB bridge) missed in the whole run; with their [[allow]] and [[crossing]]
+  entries, a partial run on the same database passes both.
 - The block has about three times the estimated 50,000 cells (block
-  specification, section 2.8). The core was resized to 340 x 170 um for 50%
-  utilization. TRACKER_ENTRIES is 32, not the 16 that comes nearest the
-  estimate, because 16 entries gave 168 Gb/s of transmit throughput.
+  specification, section 2.8), and detailed routing needs about 76 GB of
+  memory and swap.
 - Transmit throughput is exactly at its 230.0 Gb/s bar in the workload run.
 - The floorplan check passes on the global placement that CI judges, but
   after detailed placement 14 cells of other units lie in the tunnel columns.
