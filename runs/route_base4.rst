@@ -100,7 +100,9 @@ tree was built for M5 (``set_wire_rc -clock -layer M5`` in
 ``flow/scripts/cts_pre.tcl``, 19.3 ohm/um), and the router is held to M4 and
 above for clocks. The estimate therefore makes each long leaf wire about 2.7
 times slower than the builder planned for. The figure that counts is the one
-on the extracted routed block (``make checks`` reads ``6_final.spef``).
+on the extracted routed block (``make checks`` reads ``6_final.spef``): 70.9 ps
+on ``dma_clk``, still over its 55 ps, and 28.3 ps on ``link_clk``
+(``runs/signoff_base4.rst``, section 4).
 
 5. Detailed routing
 ===================
