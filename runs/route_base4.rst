@@ -260,7 +260,23 @@ The script had already routed again the signal nets of every cell within
 0.5 um of a new cell (7,819 nets). A probe of the trial's placed database
 showed the flop, its neighbours and its scan-enable net's wires exactly as in
 ``base``: nothing beside it had changed. The third round also destroys the
-wires of that pin's net (``net30810``, 49 pins), and passed the point where
-the second stopped (60% of the first pass with 10,628 violations at 06:27).
-Its result is not recorded yet, and the ECO variant has had no sign-off run,
-so ``make views`` and the sign-off configuration still take ``base``.
+wires of that pin's net (``net30810``, 49 pins), and routed: 568 new cells
+(13 port, 8 slew and 547 hold buffers), 8,956 nets touched, 8,388 wires
+destroyed, and the router's passes went 19,382, 1,078, 517, 14 and 0
+violations. The whole round took 83 minutes on 8 threads (the router most of
+it, the final report 8 minutes). The project's final report of
+``base_hold`` with its own extraction::
+
+   clock      check      wns_ps       tns_ps  endpoints
+   dma_clk    setup         1.2          0.0      57526
+   dma_clk    hold          6.3          0.0      57478
+   link_clk   setup       222.9          0.0       2906
+   link_clk   hold          8.4          0.0       2902
+   apb_clk    setup       926.4          0.0        239
+   apb_clk    hold          8.4          0.0        202
+
+Hold is met with 6.3 ps to spare; setup fell from +9.2 to +1.2 ps, as the
+7,819 neighbouring nets were routed again. The variant has had no
+``signoff`` run yet, so ``make views`` and the sign-off configuration still
+take ``base``; ``signoff run signoff/kite_dma.toml -D final=base_hold`` judges
+it.

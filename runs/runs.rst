@@ -37,6 +37,7 @@ violation count after its last pass.
    place-base4       timing fixes          global     +2.9       0         +1.2    0                        route_base4.rst
    place-base4       timing fixes          DR stopped                                                     route_base4.rst
    place-base4       timing fixes          routed     +9.2       0         -10.1   0         0    30,718      route_base4.rst
+   place-base4       closing ECO           routed     +1.2       0         +6.3    0         0                route_base4.rst
    route-trial       as place-base3        CTS        -47.7      -3404     +11.5                            route_trial.rst
    route-trial       as place-base3        global     -30.1      -1072     +10.3   0                        route_trial.rst
    route-trial       as place-base3        DR failed                                                      route_trial.rst

@@ -92,9 +92,10 @@ judged again):
 - Hold -10.1 ps at FF on 65 endpoints, slew 0.80 ns on the unbuffered
   scan_mode net, and 10 scan ports that meet a flop with no buffer: the
   closing ECO (`make -f flow/flow.mk eco-hold`, `runs/route_base4.rst`,
-  section 7) repairs all three on the routed database. Its trial took hold
-  to +8.0 ps before routing; its detailed route and a sign-off run of its
-  variant are not finished (section 7 of that record).
+  section 7) repairs all three on the routed database. Its variant
+  `base_hold` routed clean, and the project's final report reads hold +6.3
+  ps and setup +1.2 ps; it has had no `signoff` run yet, so the
+  configuration and `make views` still take `base`.
 - Structure (24 constant outputs, 3 unread inputs) and crossings (81 in the
   APB bridge) missed in the whole run; with their [[allow]] and [[crossing]]
   entries, a partial run on the same database passes both.
