@@ -128,6 +128,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
 # Hold is repaired at both corners with a margin for the sign-off extraction
 export HOLD_SLACK_MARGIN = 15
 
+# Slew and capacitance are repaired with a margin for the extracted wires:
+# run place-base5, repaired without one, had 462 data pins over the 0.32 ns
+# slew limit at SS after extraction (worst 0.414 ns, mostly the realign
+# select nets of u_tx_path and the scan enable nets of u_rx_mover/u_retire).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

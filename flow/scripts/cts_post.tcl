@@ -43,6 +43,55 @@ foreach entry $::kite_macro_clock_pins {
     [format %.1f [ord::dbu_to_microns $best_distance]] um away."
 }
 
+# A macro clock pin loads a leaf net as much as 50 flops do. In run
+# place-base5 the six leaf nets that carried two macro clock pins beside 12
+# flops had 55 to 77 ps of clock slew at TT after extraction (limit 60 ps),
+# the only register clock pins over it. Each macro clock pin therefore gets a
+# buffer of its own, driven by the net that drives the leaf buffer, so it
+# keeps as many buffer stages as the flops of that leaf.
+set macro_buffers {}
+foreach entry $::kite_macro_clock_pins {
+  set iterm [lindex $entry 0]
+  set leaf [$iterm getNet]
+  set leaf_buffer ""
+  foreach candidate [$leaf getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf_buffer [$candidate getInst]
+    }
+  }
+  if {$leaf_buffer eq ""} {
+    utl::error FLW 970 "No driver on the clock net [$leaf getName]."
+  }
+  set parent ""
+  foreach candidate [$leaf_buffer getITerms] {
+    if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+      set parent [$candidate getNet]
+    }
+  }
+  if {$parent eq ""} {
+    utl::error FLW 971 "No input net on the clock buffer [$leaf_buffer getName]."
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  lassign [$leaf_buffer getLocation] bx by
+  lappend macro_buffers [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                              [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
+}
+# The resizer needs parasitics that match the edited nets (EST-0104)
+estimate_parasitics -placement
+set macro_buffer_count 0
+foreach entry $macro_buffers {
+  lassign $entry pin_name x y
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 972 "No pin $pin_name in the timing graph."
+  }
+  incr macro_buffer_count
+  insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name kite_macro_clkbuf_$macro_buffer_count -net_name kite_macro_clknet_$macro_buffer_count
+}
+utl::info FLW 973 "$macro_buffer_count macro clock pins have a buffer of their own beside their leaf buffer."
+
 # ------------------------------------------------------------------------------
 # Long clock nets and scan order
 # ------------------------------------------------------------------------------
