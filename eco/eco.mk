@@ -48,7 +48,8 @@ KIT_ECO_STAMP     = $(KIT_ECO_RESULTS)/kit_eco.stamp
 KIT_HOLD_MARGIN  ?= 8
 KIT_ECO_SCRIPTS   = $(KITE_ROOT)/eco/eco_common.tcl $(KITE_ROOT)/eco/eco_extract.tcl \
                     $(KITE_ROOT)/eco/eco.tcl $(KITE_ROOT)/flow/scripts/tunnel_fence.tcl \
-                    $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl
+                    $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl \
+                    $(KITE_ROOT)/flow/scripts/drt_retry.tcl
 KIT_ECO_INPUTS    = $(FROZEN_RESULTS)/6_final.odb $(FROZEN_RESULTS)/6_final.sdc \
                     $(addprefix $(KIT_DIR)/,$(KIT_FILES)) $(KIT_ECO_SCRIPTS)
 

@@ -220,7 +220,8 @@ if {[info exists ::env(KITE_ECO_TRIAL)]} {
   exit
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+source $::env(KITE_ROOT)/flow/scripts/drt_retry.tcl
+kite_detailed_route $::env(REPORTS_DIR)/5_5_eco_drc.rpt [file join $::env(LOG_DIR) 5_5_kit_eco.log]
 
 # Rerouted long nets can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

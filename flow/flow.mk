@@ -79,7 +79,8 @@ KITE_HOLD_MARGIN ?= 8
 KITE_SETUP_MARGIN ?= 10
 ECO_STAMP        = $(ECO_RESULTS)/eco_hold.stamp
 ECO_INPUTS_HASH  = cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc \
-                   $(KITE_ROOT)/flow/scripts/eco_hold.tcl | sha1sum | cut -c1-40; \
+                   $(KITE_ROOT)/flow/scripts/eco_hold.tcl \
+                   $(KITE_ROOT)/flow/scripts/drt_retry.tcl | sha1sum | cut -c1-40; \
                    echo margin=$(KITE_HOLD_MARGIN) setup=$(KITE_SETUP_MARGIN)
 
 .PHONY: eco-hold

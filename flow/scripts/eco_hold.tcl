@@ -215,42 +215,8 @@ if {[info exists ::env(KITE_ECO_TRIAL)]} {
 
 global_route -end_incremental -allow_congestion
 
-# The router can stop with DRT-1231 on a pin of a net that kept its wires
-# (two rounds of run place-base5 stopped so, on different pins). Each such
-# net then loses its wires and routing runs again, at most three times.
-set drt_log [file join $::env(LOG_DIR) 5_4_eco_hold.log]
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                 -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $round >= 3} {
-    error "eco_hold: detailed routing stopped in round $round: $message"
-  }
-  flush stdout
-  after 5000
-  set fh [open $drt_log r]
-  set text [read $fh]
-  close $fh
-  set retried 0
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco_hold: DRT-1231 names $pin, whose instance is not in the block"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr retried
-      puts "eco_hold: round $round stopped at $pin, net [$net getName] routed again"
-    }
-  }
-  if {$retried == 0} {
-    error "eco_hold: detailed routing stopped with DRT-1231 and no pin with wires was found in $drt_log"
-  }
-}
+source [file join [file dirname [info script]] drt_retry.tcl]
+kite_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt [file join $::env(LOG_DIR) 5_4_eco_hold.log]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
