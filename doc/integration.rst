@@ -125,18 +125,23 @@ with these sources, at 175.7 mW in the workload run.
 
 The SRAM power figures are listed below. The specification's figures are
 estimates for analysis; the workload figures are the sign-off's power
-analysis of the workload run (not yet read per macro for place-base5), and
-the Liberty figures the clock-pin energy of the kit's typical-only models at
-900 MHz, so both are estimates too.
+analysis at TT with the workload run's activity (instance table of the whole
+sign-off run of place-base5: internal, switching and leakage power per
+macro), and the Liberty figures the clock-pin energy of the kit's
+typical-only models at 900 MHz, so both are estimates too. The models give
+each macro a fixed energy per clock edge, so the workload figure follows the
+clock, not the traffic: internal power is 2.42 mW for each single-port
+macro and 4.84 mW for each register file whatever the activity, leakage
+0.129 mW each, and switching on the macro pins 2 to 85 uW.
 
 .. table:: SRAM power figures
 
    ====================  =====  ===================  ==================  ===================
    Macro                 Count  Specification        Workload run        Liberty clock energy
    ====================  =====  ===================  ==================  ===================
-   fakeram7_64x256       1      4 mW                 not read            about 2.3 mW
-   fakeram_256x64        4      3 mW each            not read            about 2.3 mW each
-   fakeregfile_128x64    8      2 mW each            not read            about 4.7 mW each
+   fakeram7_64x256       1      4 mW                 2.55 mW             about 2.3 mW
+   fakeram_256x64        4      3 mW each            2.55 mW each        about 2.3 mW each
+   fakeregfile_128x64    8      2 mW each            5.00 to 5.06 mW     about 4.7 mW each
    ====================  =====  ===================  ==================  ===================
 
 6. Scan

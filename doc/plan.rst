@@ -563,7 +563,10 @@ tree (35 ohm/um and 0.173 fF/um), leaf clusters hold at most 12 flops within 20
 um, and tree buffers stand at most 30 um apart, so that no clock pin sees more
 than 60 ps of slew at TT once routed. Macro clock pins are taken off the tree
 during the build and joined to the register tree afterwards, so that macros are
-not clocked early. No register bank is clock-gated in this version, so the tree
+not clocked early. Each macro clock pin then gets a buffer of its own beside
+the leaf buffer of its nearest flop, driven by the same net as that leaf
+buffer, so the macro keeps the flops' number of buffer stages and no leaf net
+carries a macro pin, which loads a net as much as about 50 flops. No register bank is clock-gated in this version, so the tree
 has no gates to balance. ``link_clk`` enters on the west edge and drives only
 the two tunnel columns, balanced so that every tunnel flop lies within the
 port-register skew limit. ``apb_clk`` drives about 100 flops near the APB pins.

@@ -76,11 +76,14 @@ finish: route
 ECO_VARIANT      = $(FLOW_VARIANT)_hold
 ECO_RESULTS      = $(KITE_WORK)/results/asap7/kite_dma/$(ECO_VARIANT)
 KITE_HOLD_MARGIN ?= 8
-KITE_SETUP_MARGIN ?= 10
+# The kit update's raised M2 to M5 capacitance cost 18.4 ps of setup on the
+# routed place-base5 (-38.9 to -57.3 ps at SS), so the frozen block keeps 20.
+KITE_SETUP_MARGIN ?= 20
 ECO_STAMP        = $(ECO_RESULTS)/eco_hold.stamp
 ECO_INPUTS_HASH  = cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc \
                    $(KITE_ROOT)/flow/scripts/eco_hold.tcl \
-                   $(KITE_ROOT)/flow/scripts/drt_retry.tcl | sha1sum | cut -c1-40; \
+                   $(KITE_ROOT)/flow/scripts/drt_retry.tcl \
+                   $(KITE_ROOT)/flow/scripts/skew_balance.tcl | sha1sum | cut -c1-40; \
                    echo margin=$(KITE_HOLD_MARGIN) setup=$(KITE_SETUP_MARGIN)
 
 .PHONY: eco-hold
