@@ -49,8 +49,9 @@ global_route -start_incremental -allow_congestion
 
 # Early clock leaves get a delay buffer until each clock's registers lie
 # within its skew limit less 8 ps at SS with the extracted parasitics. In a
-# trial on run place-base5 six rounds took dma_clk from 64.6 to 52.4 ps with
-# 1,024 buffers and link_clk from 58.6 to 41.5 ps with 33: each round also
+# trial of this script on the routed place-base5 (runs/eco_trials.rst) six
+# rounds took the late dma_clk arrivals from a 69.5 to a 49.3 ps spread with
+# 1,315 buffers and link_clk from 63.7 to 42.8 ps with 38; each round also
 # speeds up the other leaves of a delayed leaf's parent net a little.
 source [file join [file dirname [info script]] skew_balance.tcl]
 kite_skew_balance dma_clk  55 8 BUFx2_ASAP7_75t_L 6

@@ -11,12 +11,14 @@
 # With the extracted parasitics of the routed block read, each leaf buffer
 # whose earliest register comes more than the limit less a margin before the
 # latest register of its clock gets a delay buffer in front of its input,
-# beside it, driven by the net that drove it. A second round measures again
-# and adds another where one was not enough. Every register of the leaf moves
-# later by the same amount, and no leaf net changes its load. The repairs that
-# follow see the new arrivals.
+# beside it, driven by the net that drove it. The session's late arrivals are
+# SS's and its early ones FF's, so the late arrivals are compared, with the
+# limit scaled by the late derate of 1.05. Further rounds measure again and
+# add another buffer where one was not enough. Every register of the leaf
+# moves later by the same amount, and no leaf net changes its load. The
+# repairs that follow see the new arrivals.
 
-# Leaf nets of a clock: dict of net name -> {dbNet earliest latest}, at SS
+# Leaf nets of a clock: dict of net name -> {dbNet earliest latest}, late at SS
 proc kite_clock_leaves {clock_name} {
   set leaves [dict create]
   foreach pin [get_pins -quiet [all_registers -clock $clock_name -clock_pins -rise_clock $clock_name]] {
@@ -24,12 +26,13 @@ proc kite_clock_leaves {clock_name} {
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq "" || [string match *INF* "$early $late"]} {
+    # With the fast corner loaded as well, the early arrival is FF's, so the
+    # late arrival, which is SS's, stands for the register's latency
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || [string match *INF* $late]} {
       continue
     }
-    set latency [expr {($early + $late) / 2.0}]
+    set latency $late
     # The flat net of the pin, not the net of the module port that reaches it
     if {[$iterm getNet] eq "NULL"} {
       continue
@@ -46,7 +49,7 @@ proc kite_clock_leaves {clock_name} {
   return $leaves
 }
 
-# Earliest and latest register arrival of a clock at SS, and its leaf count
+# Earliest and latest late register arrival of a clock at SS, and its leaf count
 proc kite_clock_spread {clock_name} {
   set earliest 1e9
   set latest -1e9
@@ -69,7 +72,8 @@ proc kite_skew_balance {clock_name limit margin cell {rounds 2}} {
       set earliest [expr {min($earliest, [lindex $entry 1])}]
       set latest [expr {max($latest, [lindex $entry 2])}]
     }
-    set floor [expr {$latest - $limit + $margin}]
+    # The limit holds the midway arrivals; the late ones carry the 1.05 derate
+    set floor [expr {$latest - ($limit - $margin) * 1.05}]
     set count 0
     dict for {name entry} $leaves {
       lassign $entry net first last
@@ -105,7 +109,7 @@ proc kite_skew_balance {clock_name limit margin cell {rounds 2}} {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name kite_skew_${clock_name}_$inserted -net_name kite_skew_${clock_name}_net_$inserted
     }
-    utl::info FLW 974 [format "%s round %d: registers from %.1f to %.1f ps at SS (%.1f ps) on %d leaves;\
+    utl::info FLW 974 [format "%s round %d: registers from %.1f to %.1f ps late at SS (%.1f ps) on %d leaves;\
       %d leaves starting before %.1f ps delayed by a %s" \
       $clock_name $round $earliest $latest [expr {$latest - $earliest}] [dict size $leaves] \
       $count $floor $cell]
@@ -114,7 +118,7 @@ proc kite_skew_balance {clock_name limit margin cell {rounds 2}} {
     }
   }
   lassign [kite_clock_spread $clock_name] earliest latest leaf_count
-  utl::info FLW 976 [format "%s after %d delay buffers: registers from %.1f to %.1f ps at SS (%.1f ps)" \
+  utl::info FLW 976 [format "%s after %d delay buffers: registers from %.1f to %.1f ps late at SS (%.1f ps)" \
     $clock_name $inserted $earliest $latest [expr {$latest - $earliest}]]
   return $inserted
 }
