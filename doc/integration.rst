@@ -46,16 +46,22 @@ rules for all three corners.
 =========
 
 The table gives where each clock enters and its insertion delay, the latest
-register clock arrival at SS with the extracted parasitics.
+register clock arrival at SS with the extracted parasitics, and its skew, as
+the own layout check read them on the routed place-base5. From run
+place-base6 on, each macro clock pin hangs on a buffer of its own beside the
+leaf buffer of its nearest flop, so macros are clocked with the flops around
+them and no leaf net carries a macro pin, and the closing ECO delays early clock leaves by a BUFx2 in front of their leaf
+buffer, which moves the earliest registers later; the figures of that
+database are not yet read.
 
 .. table:: Clock entry and insertion delay
 
    ==========  ==============================  ===========  ===========
    Clock       Pin (edge, layer, offset)       Insertion    Skew
    ==========  ==============================  ===========  ===========
-   dma_clk     south, M5, x = 174.56 um        402.3 ps    64.6 ps
-   link_clk    west, M4, y = 86.97 um          394.9 ps   58.6 ps
-   apb_clk     south, M5, x = 174.78 um        87.7 ps    3.4 ps
+   dma_clk     south, M5, x = 174.56 um        402.3 ps     64.6 ps
+   link_clk    west, M4, y = 86.97 um          394.9 ps     58.6 ps
+   apb_clk     south, M5, x = 174.78 um        87.7 ps      3.4 ps
    ==========  ==============================  ===========  ===========
 
 The three clocks are asynchronous to each other, and no signal crosses between
@@ -158,9 +164,10 @@ during test. Every scan port has a buffer of its own beside the pin.
 7. Known limits
 ===============
 
-- Setup misses by up to 38.8 ps at SS on the ``tx_data`` outputs and by
-  18.8 ps inside, and hold by 7.4 ps at FF on two macro inputs, until the
-  closing ECO is routed.
+- Setup misses by up to 38.4 ps at SS on the ``tx_data`` outputs and by
+  30.5 ps inside on the routed place-base6 before its closing ECO, which
+  repairs setup with a 20 ps margin and had not been judged by sign-off when
+  these notes were written.
 - The clock skew of ``dma_clk`` (64.6 ps) and ``link_clk`` (58.6 ps) exceeds
   the block's own limits of 55 and 50 ps.
 - The SRAM views are typical only, so every figure that touches a macro is

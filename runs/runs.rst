@@ -18,32 +18,37 @@ violation count after its last pass.
 
 .. table:: Runs
 
-   ================  ====================  =========  =========  ========  ======  ========  ===  ==========  ========================
-   Run               Netlist               Stage      WNS        TNS       Hold    Overflow  DRC  Area (um2)  Record
-   ================  ====================  =========  =========  ========  ======  ========  ===  ==========  ========================
-   synth-full-1407   complete RTL          synthesis                                              27,491      synthesis_first_full.rst
-   ci-full-1         complete RTL          GP failed                                              26,511      synthesis_first_full.rst
-   place-stand-in-1  three units stood in  placement  78.2       0         -8.6    1.082          14,068      placement_first.rst
-   ci-stand-in-2     three units stood in  global                                  1.079                      placement_first.rst
-   place-stand-in-3  three units stood in  placement  81.4       0         -18.9   1.078          14,096      placement_first.rst
-   synth-full16      complete, 16 entries  synthesis                                              26,247      placement_full.rst
-   place-full16      complete, 16 entries  placement  -304.0     -15.2     -17.3   1.036          28,370      placement_full.rst
-   synth-base        complete, 32 entries  synthesis                                              26,771      placement_full.rst
-   place-base1       complete, 32 entries  placement  -56.5      -18.6     -17.1   1.047          28,919      placement_full.rst
-   place-base2       reset stages          placement  -36.3      -4.3      -17.0                              placement_full.rst
-   place-base3       synchronizers fixed   placement  -286.2     -173.2    -16.2   1.071          29,017      placement_full.rst
-   place-base4       timing fixes          placement  -32.0      -764.0    -17.2   1.031          29,119      placement_full.rst
-   place-base4       timing fixes          CTS        0.0        0         -54.5                            route_base4.rst
-   place-base4       timing fixes          global     +2.9       0         +1.2    0                        route_base4.rst
-   place-base4       timing fixes          DR stopped                                                     route_base4.rst
-   place-base4       timing fixes          routed     +9.2       0         -10.1   0         0    30,718      route_base4.rst
-   place-base4       closing ECO           routed     +1.2       0         +6.3    0         0                route_base4.rst
-   place-base5       grid, tree, restitch  placement  -17.3      -83.7     -16.6   1.084          29,129      route_base5.rst
-   place-base5       grid, tree, restitch  CTS        0.0        0         -1.8                             route_base5.rst
-   place-base5       grid, tree, restitch  global     +0.1       0                 0                        route_base5.rst
-   place-base5       grid, tree, restitch  routed     -38.9      -738.3    -7.4    0         0    30,724      route_base5.rst
-   place-base5       closing ECO           DR stopped                                                     route_base5.rst
-   route-trial       as place-base3        CTS        -47.7      -3404     +11.5                            route_trial.rst
-   route-trial       as place-base3        global     -30.1      -1072     +10.3   0                        route_trial.rst
-   route-trial       as place-base3        DR failed                                                      route_trial.rst
-   ================  ====================  =========  =========  ========  ======  ========  ===  ==========  ========================
+   ================  ====================  ==========  =========  ========  ======  ========  ===  ==========  ========================
+   Run               Netlist               Stage       WNS        TNS       Hold    Overflow  DRC  Area (um2)  Record
+   ================  ====================  ==========  =========  ========  ======  ========  ===  ==========  ========================
+   synth-full-1407   complete RTL          synthesis                                               27,491      synthesis_first_full.rst
+   ci-full-1         complete RTL          GP failed                                               26,511      synthesis_first_full.rst
+   place-stand-in-1  three units stood in  placement   78.2       0         -8.6    1.082          14,068      placement_first.rst
+   ci-stand-in-2     three units stood in  global                                   1.079                      placement_first.rst
+   place-stand-in-3  three units stood in  placement   81.4       0         -18.9   1.078          14,096      placement_first.rst
+   synth-full16      complete, 16 entries  synthesis                                               26,247      placement_full.rst
+   place-full16      complete, 16 entries  placement   -304.0     -15.2     -17.3   1.036          28,370      placement_full.rst
+   synth-base        complete, 32 entries  synthesis                                               26,771      placement_full.rst
+   place-base1       complete, 32 entries  placement   -56.5      -18.6     -17.1   1.047          28,919      placement_full.rst
+   place-base2       reset stages          placement   -36.3      -4.3      -17.0                              placement_full.rst
+   place-base3       synchronizers fixed   placement   -286.2     -173.2    -16.2   1.071          29,017      placement_full.rst
+   place-base4       timing fixes          placement   -32.0      -764.0    -17.2   1.031          29,119      placement_full.rst
+   place-base4       timing fixes          CTS         0.0        0         -54.5                              route_base4.rst
+   place-base4       timing fixes          global      +2.9       0         +1.2    0                          route_base4.rst
+   place-base4       timing fixes          DR stopped                                                          route_base4.rst
+   place-base4       timing fixes          routed      +9.2       0         -10.1   0         0    30,718      route_base4.rst
+   place-base4       closing ECO           routed      +1.2       0         +6.3    0         0                route_base4.rst
+   place-base5       grid, tree, restitch  placement   -17.3      -83.7     -16.6   1.084          29,129      route_base5.rst
+   place-base5       grid, tree, restitch  CTS         0.0        0         -1.8                               route_base5.rst
+   place-base5       grid, tree, restitch  global      +0.1       0                 0                          route_base5.rst
+   place-base5       grid, tree, restitch  routed      -38.9      -738.3    -7.4    0         0    30,724      route_base5.rst
+   place-base5       closing ECO           DR stopped                                                          route_base5.rst
+   place-base6       slew margins, macro   placement   -13.5      -65.2     -16.6                  29,148      route_base6.rst
+   place-base6       slew margins, macro   CTS         -0.7       -0.7      -1.8                               route_base6.rst
+   place-base6       slew margins, macro   global      +0.4       0                 0                          route_base6.rst
+   place-base6       slew margins, macro   routed      -40.7      -1632     -1.7    0         0    30,783      route_base6.rst
+   closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
+   route-trial       as place-base3        CTS         -47.7      -3404     +11.5                              route_trial.rst
+   route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst
+   route-trial       as place-base3        DR failed                                                           route_trial.rst
+   ================  ====================  ==========  =========  ========  ======  ========  ===  ==========  ========================

@@ -13,13 +13,22 @@ installed `signoff` command, which is a tool that this project needs.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not cut. The latest whole
-`signoff` run judged the routed block of run place-base5 before its closing
-ECO (SIGNOFF FAIL: 24 checks passed, ir failed only on a stale pending row, and slack, clocks and electrical stayed open); `runs/route_base5.rst` records the run, and
-`signoff/pending` lists every miss with its figure and cause. The kit-update
-ECO is written and tested through legalization on that block, but has not
-been routed or signed off, so the ECO column below holds only trial
-figures. The frozen column is the routed place-base5 before its closing ECO.
+The block is not signed off, and release 1.0 is not cut. Run place-base6
+(`runs/route_base6.rst`) rebuilt the block from placement with slew margins,
+a buffer of its own for each macro clock pin and the tunnel columns cleared
+at every stage, and routed it with 0 violations. A partial `signoff` run
+(`--only clocks,electrical,slack`) of that routed block before its closing
+ECO found setup -30.5 ps on 113 endpoints and -38.4 ps on 22 `tx_data`
+outputs, hold met, and data slew over the limit on 106 pins at SS (462 in
+place-base5). The closing ECO of place-base6 (delay buffers on early clock
+leaves, slew, setup and hold repair on the extracted database) was being
+routed when these files were written; it has no `signoff` figures yet. The
+latest whole `signoff` run is still that of place-base5 (SIGNOFF FAIL: 24
+checks passed, ir failed only on a stale pending row, and slack, clocks and
+electrical stayed open). `signoff/pending` lists every miss with its figure
+and cause. The kit-update ECO is written and tested through legalization
+and extraction, but has not been routed or signed off, so the ECO column
+below holds only trial figures.
 
 ## Targets and results
 
@@ -38,8 +47,8 @@ estimates.
 | Sequence update | one cycle for back-to-back packets | 1 cycle | not run | 5e661ef, `make checks` on place-base5 |
 | Control outputs after reset | none unknown | 0 unknown bits | not run | 5e661ef, `make checks` on place-base5 |
 | Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 160,698 cells in synthesis, 168,652 routed | not run | 7e87136, run place-base5 |
-| Setup at SS, 5% OCV, extracted | met | -18.8 ps on 63 endpoints, -38.8 ps on 20 tx_data outputs (missed) | not run | 5e661ef, `signoff` of place-base5 |
-| Hold at SS and FF, extracted | met | -7.4 ps at FF on 2 endpoints (missed) | not run | 5e661ef, `signoff` of place-base5 |
+| Setup at SS, 5% OCV, extracted | met | -30.5 ps on 113 endpoints, -38.4 ps on 22 tx_data outputs (missed, before the closing ECO) | not run | d6e56b3, partial `signoff` of place-base6 |
+| Hold at SS and FF, extracted | met | met (before the closing ECO) | not run | d6e56b3, partial `signoff` of place-base6 |
 | Utilization | 50% at the start | 50% placed, 53.1% routed | not run | 5e661ef, `make checks` on place-base5 |
 | SLVT share | at most 35% of instances | 14.6% (24,587 of 168,652) | not run | 5e661ef, `make checks` on place-base5 |
 | Static IR drop | at most 3% per rail | 1.57% (11.0 mV) at 175.7 mW | not run | 5e661ef, `signoff` of place-base5 |
@@ -47,8 +56,8 @@ estimates.
 | Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 64.6 ps and 58.6 ps, both missed | not run | 5e661ef, `make checks` on place-base5 |
 | Insertion delay | at most 480 ps | 402.3 ps dma_clk, 394.9 ps link_clk, 87.7 ps apb_clk | not run | 5e661ef, `make checks` on place-base5 |
 | Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) on the routed netlist | not run | 5e661ef, `make checks` on place-base5 |
-| Tunnel columns | only pass-through cells | 283 other cells (missed) | not run | 5e661ef, `make checks` on place-base5 |
-| Routing layers | M1 to M7, M8 and M9 for power | 0 overflow at global route, 0 violations after detailed route | not run | 7e87136, run place-base5 |
+| Tunnel columns | only pass-through cells | 0 other cells (routed, before the closing ECO) | not run | d6e56b3, `scripts/check_floorplan.py` on place-base6 |
+| Routing layers | M1 to M7, M8 and M9 for power | 0 overflow at global route, 0 violations after detailed route | not run | d6e56b3, run place-base6 |
 | No banned cell after the kit update | none | 15,035 INVx1 in the frozen block | 0 after the swap (trial, not routed) | 2b0d6a5, ECO trial |
 | Frozen instances unmoved | at least 95% | | 97.0% (trial, not routed) | 2b0d6a5, ECO trial |
 
@@ -86,18 +95,24 @@ Open:
 
 Each miss also stands in `signoff/pending` with its figure and cause.
 
-- Setup -18.8 ps at SS on 63 endpoints and -38.8 ps on 20 `tx_data`
-  outputs, hold -7.4 ps at FF on 2 macro inputs. The closing ECO, which now
-  repairs setup too, stopped in detailed routing on DRT-1231 at a pin it had
-  not touched; that net is now routed again, and the ECO has not been rerun.
-- Data slew over 0.32 ns on 462 pins at SS, cause not yet read.
-- Clock slew 77.1 ps at TT on 20 pins (limit 60 ps), skew 64.6 ps on
-  `dma_clk` and 58.6 ps on `link_clk` (limits 55 and 50 ps).
-- 283 other cells in the tunnel columns of the routed block. The clearing
-  step that now follows every legalization has not been in a routed run.
+- Setup -30.5 ps at SS on 113 endpoints and -38.4 ps on 22 `tx_data`
+  outputs on the routed place-base6 before its closing ECO. The ECO repairs
+  setup with a 20 ps margin, which also covers the 18.4 ps that the kit
+  update's raised capacitance cost (`runs/eco_trials.rst`); it was being
+  routed when these files were written.
+- Data slew over 0.32 ns on 106 pins at SS on place-base6 before the closing
+  ECO (worst 0.471 ns on `u_rx_mover/u_align`), which repairs slew on the
+  extracted database.
+- Clock slew 77.1 ps at TT on 20 pins in place-base5, all on leaf nets that
+  carried macro clock pins; place-base6 buffers each macro clock pin on its
+  own, not yet judged by `signoff`.
+- Skew 64.6 ps on `dma_clk` and 58.6 ps on `link_clk` in place-base5
+  (limits 55 and 50 ps); the closing ECO of place-base6 delays early leaves,
+  not yet checked.
 - The kit-update ECO (`eco/`) swapped all 15,035 banned INVx1 cells and kept
-  97.0% of the other cells in a trial through legalization, but has not been
-  routed, extracted with the raised rules or signed off. With 15,000
+  97.0% of the other cells in a trial through legalization, and its first
+  step extracted place-base5 with the raised rules (setup -57.3 ps against
+  -38.9 ps), but it has not been routed or signed off. With 15,000
   changed cells its detailed route redoes most of the block.
 - Release 1.0, the views of both databases and the `[frozen]` check of
   `signoff/kite_dma_eco.toml` wait on the two ECOs.
