@@ -83,7 +83,8 @@ ECO_STAMP        = $(ECO_RESULTS)/eco_hold.stamp
 ECO_INPUTS_HASH  = cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc \
                    $(KITE_ROOT)/flow/scripts/eco_hold.tcl \
                    $(KITE_ROOT)/flow/scripts/drt_retry.tcl \
-                   $(KITE_ROOT)/flow/scripts/skew_balance.tcl | sha1sum | cut -c1-40; \
+                   $(KITE_ROOT)/flow/scripts/skew_balance.tcl \
+                   $(KITE_ROOT)/flow/scripts/eco_route.tcl | sha1sum | cut -c1-40; \
                    echo margin=$(KITE_HOLD_MARGIN) setup=$(KITE_SETUP_MARGIN)
 
 .PHONY: eco-hold
@@ -93,12 +94,16 @@ eco-hold: finish
 	if [ -f $(ECO_STAMP) ] && [ -f $(ECO_RESULTS)/6_final.gds ] && \
 	   [ "$$hash" = "$$(cat $(ECO_STAMP))" ]; then \
 	  echo "eco-hold: inputs unchanged, $(ECO_VARIANT) kept"; exit 0; fi; \
-	rm -f $(ECO_STAMP) $(ECO_RESULTS)/6_*; \
+	rm -f $(ECO_STAMP) $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_4_eco_grt.odb; \
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_route.odb && \
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc && \
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_hold.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_hold KITE_BASE_RESULTS=$(RESULTS) \
 	    KITE_HOLD_MARGIN=$(KITE_HOLD_MARGIN) KITE_SETUP_MARGIN=$(KITE_SETUP_MARGIN) && \
+	[ -f $(ECO_RESULTS)/5_4_eco_grt.odb ] && \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_route && \
+	[ -f $(ECO_RESULTS)/6_1_fill.odb ] && \
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds && \
 	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(ECO_VARIANT) && \
 	echo "$$hash" > $(ECO_STAMP)

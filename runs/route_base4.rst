@@ -188,17 +188,9 @@ Hold lost 11.3 ps (from +1.2 ps): 66 endpoints miss, the worst a scan input
 (``u_ring_engine/tx_descriptor[243]``, SI, -10.1 ps at FF) fed through one hold
 buffer from a flop 70 ps earlier on the tree.
 
-.. figure:: images/route_layout.png
-
-   Routed layout of run place-base4 (``6_final.odb``).
-
-.. figure:: images/route_congestion.png
-
-   Routing congestion of run place-base4.
-
-.. figure:: images/route_density.png
-
-   Placement density of run place-base4 after routing.
+The pictures of run place-base4 (layout, congestion and density of
+``6_final.odb``) were committed with this record at commit 5028f62;
+``runs/images`` now holds those of the latest routed run.
 
 7. Hold ECO, first trial
 ========================

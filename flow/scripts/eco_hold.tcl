@@ -11,9 +11,10 @@
 # capacitance with the mode inputs free, repair setup and then hold with the
 # extracted parasitics, legalize the new and resized cells with every other cell
 # locked, move other cells out of the tunnel columns, destroy the wires of
-# each net whose pins were added or moved, end incremental global routing,
-# detailed route, fill, connect the supplies, and write 6_1_fill.odb and .sdc
-# for ORFS's final report and GDS.
+# each net whose pins were added or moved, end incremental global routing and
+# write 5_4_eco_grt.odb. eco_route.tcl then routes it in a session of its own,
+# fills, connects the supplies, and writes 6_1_fill.odb and .sdc for ORFS's
+# final report and GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -225,15 +226,8 @@ if {[info exists ::env(KITE_ECO_TRIAL)]} {
 
 global_route -end_incremental -allow_congestion
 
-source [file join [file dirname [info script]] drt_retry.tcl]
-kite_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt [file join $::env(LOG_DIR) 5_4_eco_hold.log]
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-if {![design_is_routed]} {
-  error "eco_hold: the design has unrouted nets after detailed routing"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Detailed routing runs in a session of its own (eco_route.tcl): with the
+# timing session and both corners' parasitics still loaded, the router of
+# run place-base6 held 38 GB resident and 35 GB in swap, and each of its
+# rounds took over an hour.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

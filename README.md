@@ -9,7 +9,7 @@ tunnel bus across the block in both directions. It is built in ASAP7 at
 900 MHz with OpenROAD-flow-scripts, with 13 SRAM macros, and judged by the
 installed `signoff` command, which is a tool that this project needs.
 
-![Routed layout, run place-base5](runs/images/route_layout_small.png)
+![Routed layout, run place-base6 before its closing ECO](runs/images/route_layout_small.png)
 
 ## Status
 
@@ -19,10 +19,14 @@ a buffer of its own for each macro clock pin and the tunnel columns cleared
 at every stage, and routed it with 0 violations. A partial `signoff` run
 (`--only clocks,electrical,slack`) of that routed block before its closing
 ECO found setup -30.5 ps on 113 endpoints and -38.4 ps on 22 `tx_data`
-outputs, hold met, and data slew over the limit on 106 pins at SS (462 in
-place-base5). The closing ECO of place-base6 (delay buffers on early clock
-leaves, slew, setup and hold repair on the extracted database) was being
-routed when these files were written; it has no `signoff` figures yet. The
+outputs, hold met, clock slew 34.2 ps at worst (limit 60 ps, 77.1 ps in
+place-base5), and data slew over the limit on 106 pins at SS (462 in
+place-base5). The closing ECO of place-base6 put 1,552 delay buffers on
+early clock leaves and repaired slew, setup (+22.3 ps) and hold (+8.0 ps)
+before routing, but its detailed route stopped twice on DRT-1231 and did not
+end in the session; the route now runs in a session of its own with every
+signal wire taken, which has not run yet. The closing ECO has no `signoff`
+figures. The
 latest whole `signoff` run is still that of place-base5 (SIGNOFF FAIL: 24
 checks passed, ir failed only on a stale pending row, and slack, clocks and
 electrical stayed open). `signoff/pending` lists every miss with its figure
@@ -52,7 +56,7 @@ estimates.
 | Utilization | 50% at the start | 50% placed, 53.1% routed | not run | 5e661ef, `make checks` on place-base5 |
 | SLVT share | at most 35% of instances | 14.6% (24,587 of 168,652) | not run | 5e661ef, `make checks` on place-base5 |
 | Static IR drop | at most 3% per rail | 1.57% (11.0 mV) at 175.7 mW | not run | 5e661ef, `signoff` of place-base5 |
-| Clock slew (sign-off's clocks check) | 60 ps at TT | 77.1 ps on 20 of 29,063 pins (missed) | not run | 5e661ef, `signoff` of place-base5 |
+| Clock slew (sign-off's clocks check) | 60 ps at TT | 34.2 ps at worst (met, before the closing ECO) | not run | d6e56b3, partial `signoff` of place-base6 |
 | Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 64.6 ps and 58.6 ps, both missed | not run | 5e661ef, `make checks` on place-base5 |
 | Insertion delay | at most 480 ps | 402.3 ps dma_clk, 394.9 ps link_clk, 87.7 ps apb_clk | not run | 5e661ef, `make checks` on place-base5 |
 | Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) on the routed netlist | not run | 5e661ef, `make checks` on place-base5 |
@@ -82,7 +86,14 @@ Closed:
 - Static IR drop: 1.57% (11.0 mV) at worst at 175.7 mW, against 15.5% in
   place-base4, after the denser grid of `runs/ir_grid_trials.rst`. The run
   failed its ir check only on the stale pending row, which is now removed.
-- Detailed routing: 0 violations after five passes in 110 minutes.
+- Detailed routing: 0 violations after seven passes in 128 minutes (run
+  place-base6).
+- Clock slew: 34.2 ps at worst at TT in the partial `signoff` run of the
+  routed place-base6 (77.1 ps on 20 pins in place-base5), once each macro
+  clock pin had a buffer of its own. The check itself passed; the run failed
+  it only on the stale pending row, which is now removed.
+- Tunnel columns: no other cell in the columns of the routed place-base6
+  (283 in place-base5), by `scripts/check_floorplan.py` on its database.
 - Own checks on the routed block: 19 of 19 scan chains shift intact, reset
   X-check 0 unknown bits, lookup latency 4 cycles, sequence update 1 cycle,
   utilization 53.1%, SLVT 14.6%, insertion within 480 ps on every clock.
@@ -98,14 +109,11 @@ Each miss also stands in `signoff/pending` with its figure and cause.
 - Setup -30.5 ps at SS on 113 endpoints and -38.4 ps on 22 `tx_data`
   outputs on the routed place-base6 before its closing ECO. The ECO repairs
   setup with a 20 ps margin, which also covers the 18.4 ps that the kit
-  update's raised capacitance cost (`runs/eco_trials.rst`); it was being
-  routed when these files were written.
+  update's raised capacitance cost (`runs/eco_trials.rst`); its detailed
+  route did not end (DRT-1231 twice, `runs/route_base6.rst`).
 - Data slew over 0.32 ns on 106 pins at SS on place-base6 before the closing
   ECO (worst 0.471 ns on `u_rx_mover/u_align`), which repairs slew on the
   extracted database.
-- Clock slew 77.1 ps at TT on 20 pins in place-base5, all on leaf nets that
-  carried macro clock pins; place-base6 buffers each macro clock pin on its
-  own, not yet judged by `signoff`.
 - Skew 64.6 ps on `dma_clk` and 58.6 ps on `link_clk` in place-base5
   (limits 55 and 50 ps); the closing ECO of place-base6 delays early leaves,
   not yet checked.
