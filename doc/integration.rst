@@ -166,10 +166,14 @@ during test. Every scan port has a buffer of its own beside the pin.
 
 - Setup misses by up to 38.4 ps at SS on the ``tx_data`` outputs and by
   30.5 ps inside on the routed place-base6 before its closing ECO, which
-  repairs setup with a 20 ps margin and had not been judged by sign-off when
-  these notes were written.
-- The clock skew of ``dma_clk`` (64.6 ps) and ``link_clk`` (58.6 ps) exceeds
-  the block's own limits of 55 and 50 ps.
+  repairs setup with a 20 ps margin but whose detailed route has not ended
+  yet. Data slew exceeds 0.32 ns on 106 pins at SS on that database.
+- The clock skew of ``dma_clk`` (64.6 ps) and ``link_clk`` (58.6 ps) on the
+  routed place-base5 exceeds the block's own limits of 55 and 50 ps; the
+  closing ECO's delay buffers are meant to bring both within them and have
+  not been measured on a routed database.
+- The views of ``make views`` come from the closing ECO's database, which
+  does not exist yet, so no view has been written from place-base6.
 - The SRAM views are typical only, so every figure that touches a macro is
   an estimate.
 - The kit-update ECO has not been routed or signed off.
