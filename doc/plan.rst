@@ -625,6 +625,19 @@ the routed database by swapping cells to a faster threshold-voltage flavour
 of the same footprint (``eco_vt.tcl``), which moves no cell and no wire; in
 run place-base7 23 swaps took setup from -11.4 to +23.3 ps.
 
+Data slew is repaired after global routing with ``scan_mode`` free and a 30%
+margin on the estimate. In run place-base7 extraction still found 42 pins
+over the 320 ps limit at SS, all on the loads of two long nets in the movers:
+at the far load ``u_tx_path/u_tx_mover/_42741_/B`` the placement estimate gives
+150 ps and the extracted wire 346 ps, from a driver slew of 117 and 113 ps
+(``report_slews`` on the routed block of ``base_vt``, with each source in
+turn). A faster flavour of the driver took 346 to 344 ps only. These nets are
+therefore repaired on the routed database with the extracted parasitics
+(``eco_slew.tcl``, variant ``base_slew``, the frozen block): the resizer
+splits each net over its limit less 20% with buffers, only the new cells are
+legalized, and only their nets and the signal nets of cells within 0.5 um
+are routed again, the other wires kept.
+
 11. Kit update ECO
 ==================
 
@@ -709,7 +722,7 @@ own flavour, which is wider and may have to move.
 11.3 ECO steps
 --------------
 
-The ECO reads the frozen routed database of the variant ``base_vt`` and
+The ECO reads the frozen routed database of the variant ``base_slew`` and
 writes each step's database into the variant ``eco``. It first extracts the
 frozen block with the raised rules, and the unchanged nets keep these
 parasitics through the repairs. The layer RC of every estimate is the

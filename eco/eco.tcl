@@ -147,69 +147,9 @@ puts "eco: $added cells added, $resized frozen cells with another master, $moved
 # ------------------------------------------------------------------------------
 
 # Every net of a changed cell loses its wires, and so does every signal net
-# of a cell within 0.5 um of one. The router found no pin access beside new
-# cells whose nets kept their old wires (DRT-1231 in the closing hold ECO).
+# of a cell within 0.5 um of one (eco_release_nets)
 set changed [dict values [eco_changed $block $frozen]]
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
-set bin  [ord::microns_to_dbu 5.0]
-set halo [ord::microns_to_dbu 0.5]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-set neighbour_nets 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} {
-        continue
-      }
-      foreach other [dict get $bins "$bx,$by"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-            [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-            continue
-          }
-          if {![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr neighbour_nets
-          }
-        }
-      }
-    }
-  }
-}
-
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: [llength $changed] changed cells, [dict size $touched] nets to route\
-  ($neighbour_nets beside them), $destroyed wires destroyed"
+eco_release_nets $block $changed eco
 
 global_route -end_incremental -allow_congestion
 orfs_write_db $results/5_4_eco_grt.odb

@@ -146,18 +146,59 @@ eco-vt: finish
 	echo "$$hash" > $(VT_STAMP)
 
 # ------------------------------------------------------------------------------
+# Closing slew ECO on the threshold-voltage variant, in a variant of its own
+# ------------------------------------------------------------------------------
+
+# The last slew misses of FLOW_VARIANT_vt are repaired with its extracted
+# parasitics (flow/scripts/eco_slew.tcl): new buffers split the long nets,
+# only new and resized cells move, and only their nets and those of cells
+# beside them are routed again (eco_route.tcl keeps the other wires). The
+# result, FLOW_VARIANT_slew, is the frozen block. It reruns only when the
+# content of its inputs changed.
+SLEW_VARIANT     = $(FLOW_VARIANT)_slew
+SLEW_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(SLEW_VARIANT)
+SLEW_STAMP       = $(SLEW_RESULTS)/eco_slew.stamp
+KITE_SLEW_MARGIN ?= 20
+SLEW_INPUTS_HASH = cat $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_final.spef \
+                   $(KITE_ROOT)/flow/scripts/eco_slew.tcl $(KITE_ROOT)/eco/eco_common.tcl \
+                   $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl $(KITE_ROOT)/flow/scripts/drt_retry.tcl \
+                   $(KITE_ROOT)/flow/scripts/eco_route.tcl | sha1sum | cut -c1-40; \
+                   echo slew=$(KITE_SLEW_MARGIN)
+
+.PHONY: eco-slew
+eco-slew: eco-vt
+	@mkdir -p $(SLEW_RESULTS)
+	@hash="$$($(SLEW_INPUTS_HASH))"; \
+	if [ -f $(SLEW_STAMP) ] && [ -f $(SLEW_RESULTS)/6_final.gds ] && \
+	   [ "$$hash" = "$$(cat $(SLEW_STAMP))" ]; then \
+	  echo "eco-slew: inputs unchanged, $(SLEW_VARIANT) kept"; exit 0; fi; \
+	rm -f $(SLEW_STAMP) $(SLEW_RESULTS)/5_* $(SLEW_RESULTS)/6_*; \
+	cp $(VT_RESULTS)/6_1_fill.odb $(SLEW_RESULTS)/5_route.odb && \
+	cp $(VT_RESULTS)/6_1_fill.sdc $(SLEW_RESULTS)/5_route.sdc && \
+	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_slew.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_slew KITE_BASE_RESULTS=$(VT_RESULTS) \
+	    KITE_SLEW_MARGIN=$(KITE_SLEW_MARGIN) KITE_ROOT=$(KITE_ROOT) && \
+	[ -f $(SLEW_RESULTS)/5_4_eco_grt.odb ] && \
+	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_6_slew_route KITE_ROUTE_LOG=5_6_slew_route KITE_ROUTE_KEEP_WIRES=1 && \
+	[ -f $(SLEW_RESULTS)/6_1_fill.odb ] && \
+	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(SLEW_VARIANT) && \
+	echo "$$hash" > $(SLEW_STAMP)
+
+# ------------------------------------------------------------------------------
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner
 # ------------------------------------------------------------------------------
 
 # The views are those of the frozen block: the routed FLOW_VARIANT after its
-# threshold-voltage ECO (FLOW_VARIANT_vt), which the sign-off configuration
-# judges. VIEW_VARIANT names another routed variant, such as the kit-update
+# threshold-voltage and slew ECOs (FLOW_VARIANT_slew), which the sign-off
+# configuration judges. VIEW_VARIANT names another routed variant, such as the kit-update
 # ECO's.
 VIEWS        ?= $(KITE_ROOT)/build/views
-VIEW_VARIANT ?= $(VT_VARIANT)
+VIEW_VARIANT ?= $(SLEW_VARIANT)
 VIEW_RESULTS  = $(KITE_WORK)/results/asap7/kite_dma/$(VIEW_VARIANT)
 
-views: $(if $(filter $(VT_VARIANT),$(VIEW_VARIANT)),eco-vt)
+views: $(if $(filter $(SLEW_VARIANT),$(VIEW_VARIANT)),eco-slew)
 	mkdir -p $(VIEWS)
 	cp $(VIEW_RESULTS)/6_final.gds  $(VIEWS)/kite_dma.gds
 	cp $(VIEW_RESULTS)/6_final.v    $(VIEWS)/kite_dma.v

@@ -10,10 +10,13 @@ patience = 4
 # variant whose routed database is judged. The closing repairs are made after
 # global routing (flow/scripts/grt_post.tcl), and the last setup misses of
 # the routed block by threshold-voltage swaps that move no cell and no wire
-# (make -f flow/flow.mk eco-vt, variant base_vt), the frozen block.
+# (make -f flow/flow.mk eco-vt, variant base_vt). The last slew misses are
+# repaired by buffers on the routed block, with only their nets and their
+# neighbours' routed again (make -f flow/flow.mk eco-slew, variant
+# base_slew), the frozen block.
 [vars]
 variant = "base"
-final   = "base_vt"
+final   = "base_slew"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"
