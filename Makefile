@@ -7,7 +7,7 @@ CONFIG := signoff/kite_dma.toml
 export TMPDIR := /tmp
 
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
-        eco-hold eco-vt eco-slew views ci-place signoff signoff-run signoff-function checks clean \
+        eco-hold eco-vt eco-slew eco-skew views ci-place signoff signoff-run signoff-function checks clean \
         eco-kit signoff-eco
 
 all: views
@@ -33,7 +33,7 @@ signoff-function:
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
-synth floorplan place cts route finish eco-hold eco-vt eco-slew views ci-place:
+synth floorplan place cts route finish eco-hold eco-vt eco-slew eco-skew views ci-place:
 	$(MAKE) -f flow/flow.mk $@ NUM_CORES=8
 
 # ----------------------------------------------------------------------------
@@ -51,7 +51,7 @@ checks:
 
 # The sign-off run and the own checks run side by side once the views exist;
 # -k lets each finish when the other fails, and make fails if either did.
-signoff: views eco-slew
+signoff: views eco-skew
 	$(MAKE) --no-print-directory -k -j 2 signoff-run checks
 	$(MAKE) --no-print-directory signoff-eco
 
@@ -62,7 +62,7 @@ signoff-run:
 # Kit-update ECO on the frozen block, its acceptance and its sign-off
 # ----------------------------------------------------------------------------
 
-eco-kit: eco-slew
+eco-kit: eco-skew
 	$(MAKE) -f eco/eco.mk eco eco-acceptance NUM_CORES=8
 
 signoff-eco: eco-kit

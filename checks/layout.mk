@@ -2,7 +2,7 @@
 # layout.mk  Scan shift and layout target checks
 # ----------------------------------------------------------------------------
 
-RESULTS ?= build/flow/results/asap7/kite_dma/base_slew
+RESULTS ?= build/flow/results/asap7/kite_dma/base_skew
 ODB     ?= $(RESULTS)/6_final.odb
 NETLIST ?= $(RESULTS)/6_final.v
 SPEF    ?= $(wildcard $(basename $(ODB)).spef)

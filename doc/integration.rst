@@ -10,8 +10,8 @@ Kite-DMA is delivered as one hardened block, ``kite_dma``, with one instance
 per chip, on a die of 342.18 x 172.26 um. Port behaviour is given in the
 interface specification and the design in the block specification. The
 figures below come from the routed block of run place-base7 after its
-threshold-voltage ECO (variant ``base_vt``, the block to be handed off),
-unless a row names another run. The block is not signed off: section 7 lists
+threshold-voltage and slew ECOs (variant ``base_slew``, the block to be
+handed off), unless a row names another run. The block is not signed off: section 7 lists
 what is open.
 
 1. Views
@@ -48,7 +48,7 @@ rules for all three corners.
 The table gives where each clock enters and its insertion delay, the latest
 register clock arrival at SS with the extracted parasitics, and its skew, as
 the own layout check read them on the routed place-base7 after its
-threshold-voltage ECO (variant ``base_vt``). Each macro clock
+threshold-voltage and slew ECOs (variant ``base_slew``). Each macro clock
 pin hangs on a buffer of its own beside the leaf buffer of its nearest flop,
 so macros are clocked with the flops around them and no leaf net carries a
 macro pin, and early clock leaves have a BUFx2 in front of their leaf buffer

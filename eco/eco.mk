@@ -40,7 +40,7 @@ kit:
 # dont-use, the raised layer RC for estimates and the raised rules for every
 # extraction, the final report's included, and then gets ORFS's final report
 # and GDS. It runs again when the content of its inputs changed.
-FROZEN_VARIANT   ?= base_slew
+FROZEN_VARIANT   ?= base_skew
 FROZEN_RESULTS    = $(KITE_WORK)/results/asap7/kite_dma/$(FROZEN_VARIANT)
 KIT_ECO_VARIANT   = eco
 KIT_ECO_RESULTS   = $(KITE_WORK)/results/asap7/kite_dma/$(KIT_ECO_VARIANT)

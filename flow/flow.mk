@@ -153,8 +153,8 @@ eco-vt: finish
 # parasitics (flow/scripts/eco_slew.tcl): new buffers split the long nets,
 # only new and resized cells move, and only their nets and those of cells
 # beside them are routed again (eco_route.tcl keeps the other wires). The
-# result, FLOW_VARIANT_slew, is the frozen block. It reruns only when the
-# content of its inputs changed.
+# result is FLOW_VARIANT_slew. It reruns only when the content of its inputs
+# changed.
 SLEW_VARIANT     = $(FLOW_VARIANT)_slew
 SLEW_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(SLEW_VARIANT)
 SLEW_STAMP       = $(SLEW_RESULTS)/eco_slew.stamp
@@ -187,18 +187,53 @@ eco-slew: eco-vt
 	echo "$$hash" > $(SLEW_STAMP)
 
 # ------------------------------------------------------------------------------
+# Clock skew ECO on the slew variant by threshold-voltage swaps
+# ------------------------------------------------------------------------------
+
+# The leaf buffers of the latest and earliest registers of link_clk and
+# dma_clk take a faster or slower flavour of the same footprint until each
+# skew lies KITE_SKEW_MARGIN inside its limit (flow/scripts/eco_skew.tcl),
+# which changes no placement and no wire. The result, FLOW_VARIANT_skew, is
+# the frozen block. It reruns only when the content of its inputs changed.
+SKEW_VARIANT     = $(FLOW_VARIANT)_skew
+SKEW_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(SKEW_VARIANT)
+SKEW_STAMP       = $(SKEW_RESULTS)/eco_skew.stamp
+KITE_SKEW_MARGIN ?= 1.5
+SKEW_INPUTS_HASH = cat $(SLEW_RESULTS)/6_1_fill.odb $(SLEW_RESULTS)/6_1_fill.sdc $(SLEW_RESULTS)/6_final.spef \
+                   $(KITE_ROOT)/flow/scripts/eco_skew.tcl $(KITE_ROOT)/flow/scripts/skew_balance.tcl \
+                   | sha1sum | cut -c1-40; echo skew=$(KITE_SKEW_MARGIN)
+
+.PHONY: eco-skew
+eco-skew: eco-slew
+	@mkdir -p $(SKEW_RESULTS)
+	@hash="$$($(SKEW_INPUTS_HASH))"; \
+	if [ -f $(SKEW_STAMP) ] && [ -f $(SKEW_RESULTS)/6_final.gds ] && \
+	   [ "$$hash" = "$$(cat $(SKEW_STAMP))" ]; then \
+	  echo "eco-skew: inputs unchanged, $(SKEW_VARIANT) kept"; exit 0; fi; \
+	rm -f $(SKEW_STAMP) $(SKEW_RESULTS)/5_* $(SKEW_RESULTS)/6_*; \
+	cp $(SLEW_RESULTS)/6_1_fill.odb $(SKEW_RESULTS)/5_route.odb && \
+	cp $(SLEW_RESULTS)/6_1_fill.sdc $(SKEW_RESULTS)/5_route.sdc && \
+	$(ORFS) FLOW_VARIANT=$(SKEW_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_skew.tcl \
+	    RUN_LOG_NAME_STEM=5_7_eco_skew KITE_BASE_RESULTS=$(SLEW_RESULTS) \
+	    KITE_SKEW_MARGIN=$(KITE_SKEW_MARGIN) && \
+	[ -f $(SKEW_RESULTS)/6_1_fill.odb ] && \
+	$(ORFS) FLOW_VARIANT=$(SKEW_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(SKEW_VARIANT) && \
+	echo "$$hash" > $(SKEW_STAMP)
+
+# ------------------------------------------------------------------------------
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner
 # ------------------------------------------------------------------------------
 
 # The views are those of the frozen block: the routed FLOW_VARIANT after its
-# threshold-voltage and slew ECOs (FLOW_VARIANT_slew), which the sign-off
-# configuration judges. VIEW_VARIANT names another routed variant, such as the kit-update
+# threshold-voltage, slew and clock skew ECOs (FLOW_VARIANT_skew), which the
+# sign-off configuration judges. VIEW_VARIANT names another routed variant, such as the kit-update
 # ECO's.
 VIEWS        ?= $(KITE_ROOT)/build/views
-VIEW_VARIANT ?= $(SLEW_VARIANT)
+VIEW_VARIANT ?= $(SKEW_VARIANT)
 VIEW_RESULTS  = $(KITE_WORK)/results/asap7/kite_dma/$(VIEW_VARIANT)
 
-views: $(if $(filter $(SLEW_VARIANT),$(VIEW_VARIANT)),eco-slew)
+views: $(if $(filter $(SKEW_VARIANT),$(VIEW_VARIANT)),eco-skew)
 	mkdir -p $(VIEWS)
 	cp $(VIEW_RESULTS)/6_final.gds  $(VIEWS)/kite_dma.gds
 	cp $(VIEW_RESULTS)/6_final.v    $(VIEWS)/kite_dma.v

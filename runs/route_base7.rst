@@ -252,3 +252,89 @@ of the same footprint closes it. The repair after global routing had met
 the limit less 30% with the global-route estimate on these nets. The fix is
 a buffer that splits each net, with an incremental route of the nets it
 touches; it has not been made.
+
+7. Slew ECO on the routed block
+===============================
+
+``make -f flow/flow.mk eco-slew -o eco-vt NUM_CORES=8`` at commit 3bd2074
+(``flow/scripts/eco_slew.tcl``, variant ``base_slew``) read the filled
+database of ``base_vt`` with its extracted parasitics at both corners.
+
+Cause. A session on ``base_vt`` (``report_slews``, placement estimate, then
+the extracted SPEF) read at the far load ``u_tx_path/u_tx_mover/_42741_/B``
+150.5 ps with the estimate and 346.4 ps extracted, from a driver slew of
+116.5 and 112.5 ps at ``place27500/Y``; at ``u_rx_mover/_19160_/C2`` 169.7 and
+334.9 ps. The driver is not the limit; the extracted wire of these nets is
+about twice as slow as any estimate before routing, so a repair before
+detailed routing could not see them.
+
+Repair, from ``5_6_eco_slew.log``: with ``scan_mode`` free, 42 pins were over
+320 ps; ``repair_design`` at a 20% margin found 28 nets over 256 ps and
+inserted 29 buffers (14 BUFx16f, 1 BUFx12f, 1 BUFx6f, 13 BUFx2), none
+resized. Legalization moved only the 29 new cells (at most 1.5 um); no
+other cell entered the tunnel columns. 852 nets were routed again (57 on
+the new cells, 795 of cells within 0.5 um of them) and 820 wires destroyed;
+every other wire was kept::
+
+   eco: repaired, mode held slow setup WNS     23.3 ps  TNS        0.0 ps  hold WNS     30.0 ps
+   eco: repaired, mode held fast setup WNS    198.3 ps  TNS        0.0 ps  hold WNS      8.5 ps
+   eco_slew: 29 cells added, 0 resized, 0 moved
+   eco_slew: 29 changed cells, 852 nets to route (795 beside them), 820 wires destroyed
+
+Detailed routing (``5_6_slew_route.log``): the first round stopped 10
+minutes in with DRT-1231 on ``u_rx_mover/skid_data_q[132]$_DFFE_PP_/SE``, a
+pin whose net had kept its wires; ``drt_retry.tcl`` took that net's wires and
+routed again. The second round's violations by pass were 6,825, 412, 211, 7,
+2, 2 and 0, in 82 minutes, at a peak of 47.7 GB resident with about 30 GB in
+swap, then 0 antenna violations. Keeping the other wires saved little: the
+router's first two passes visit the whole block, 39 and 40 minutes, as in a
+full route.
+
+ORFS's final report of ``base_slew``, extracted again, reads (project's
+final report, ``kite_final_timing.rpt``)::
+
+   clock      check      wns_ps       tns_ps  endpoints
+   dma_clk    setup        17.4          0.0      57526
+   dma_clk    hold          8.5          0.0      57478
+   link_clk   setup       167.1          0.0       2906
+   link_clk   hold          9.0          0.0       2902
+   apb_clk    setup       931.0          0.0        239
+   apb_clk    hold         15.7          0.0        202
+
+Design area 31,106 um2 (54%). The rerouted nets cost 5.9 ps of setup. A
+session on ``base_slew`` with the extracted parasitics of both corners and
+``scan_mode`` free found 0 pins over the slew limit and 0 over capacitance,
+and 0 pins over 300 ps; the worst pin is ``u_tx_path/u_tx_mover/_24015_/B`` at
+295.7 ps. The ``kite_dma:electrical`` row is removed from ``signoff/pending``.
+
+The own layout checks (``make checks``) on ``base_slew`` then read ``link_clk``
+skew 50.1 ps against its limit of 50 ps (49.9 ps on ``base_vt``) and
+``dma_clk`` 54.0 ps against 55 ps; every other item passed. The rerouted
+nets beside the clock leaves changed the extracted clock wires a little.
+
+8. Clock skew ECO by leaf-buffer swaps
+======================================
+
+``make -f flow/flow.mk eco-skew -o eco-slew NUM_CORES=4``
+(``flow/scripts/eco_skew.tcl``, variant ``base_skew``, the frozen block)
+read the filled database of ``base_slew`` with its extracted parasitics. For
+each clock it took the leaf buffer of the latest register to a faster
+flavour, or that of the earliest register to a slower one, of the same
+footprint, and kept a swap only when the late spread at SS narrowed and
+setup and hold stayed met, until the spread was 1.5 ps inside the limit
+(late arrivals carry the 1.05 derate, so the targets are 50.9 and 56.2 ps
+late). From ``5_7_eco_skew.log``::
+
+   eco_skew: link_clk clkbuf_leaf_50_link_clk BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL, late spread 54.0 -> 48.8 ps
+   eco_skew: dma_clk clkbuf_leaf_13_dma_clk BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL, late spread 58.6 -> 57.8 ps
+   eco_skew: dma_clk clkbuf_leaf_12_dma_clk BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL, late spread 57.8 -> 57.2 ps
+   eco_skew: dma_clk clkbuf_leaf_9_dma_clk BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL, late spread 57.2 -> 57.2 ps
+   eco_skew: dma_clk clkbuf_leaf_1812_dma_clk BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_R, late spread 57.2 -> 56.4 ps
+   eco_skew: dma_clk clkbuf_leaf_1339_dma_clk BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_R, late spread 56.4 -> 55.7 ps
+   eco_skew: 6 clock buffers swapped to another threshold voltage, no cell moved
+
+(Library names shortened.) The third swap narrowed the spread by less than
+0.1 ps. Worst slack in the session stayed +17.4 ps setup and +8.5 ps hold.
+ORFS's final report of ``base_skew``, extracted again: ``dma_clk`` setup
++16.7 ps, hold +8.5 ps; ``link_clk`` setup +167.1 ps, hold +9.0 ps;
+``apb_clk`` +931.0 and +15.7 ps; no negative slack.

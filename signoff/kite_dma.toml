@@ -13,10 +13,12 @@ patience = 4
 # (make -f flow/flow.mk eco-vt, variant base_vt). The last slew misses are
 # repaired by buffers on the routed block, with only their nets and their
 # neighbours' routed again (make -f flow/flow.mk eco-slew, variant
-# base_slew), the frozen block.
+# base_slew), and the clock skew by threshold-voltage swaps of a few leaf
+# buffers (make -f flow/flow.mk eco-skew, variant base_skew), the frozen
+# block.
 [vars]
 variant = "base"
-final   = "base_slew"
+final   = "base_skew"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"

@@ -10,7 +10,7 @@ patience = 4
 # variant, from the same synthesis as the frozen block
 [vars]
 variant = "base"
-frozen  = "base_slew"
+frozen  = "base_skew"
 eco     = "eco"
 
 [files]
