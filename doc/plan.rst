@@ -622,8 +622,11 @@ Setup is repaired after global routing to a margin of 35 ps over the
 estimate of the global routes, since extraction of the routed block read
 30 to 40 ps less in run place-base6. What extraction still finds is closed on
 the routed database by swapping cells to a faster threshold-voltage flavour
-of the same footprint (``eco_vt.tcl``), which moves no cell and no wire; in
-run place-base7 23 swaps took setup from -11.4 to +23.3 ps.
+of the same footprint (``eco_vt.tcl``), which moves no cell; in run
+place-base7 23 swaps took setup from -11.4 to +23.3 ps. Ending the
+incremental global routing that is opened around the swaps took the wires
+of the 68 nets on the swapped cells, so that variant is routed again by the
+slew ECO that follows.
 
 Data slew is repaired after global routing with ``scan_mode`` free and a 30%
 margin on the estimate. In run place-base7 extraction still found 42 pins
@@ -633,10 +636,20 @@ at the far load ``u_tx_path/u_tx_mover/_42741_/B`` the placement estimate gives
 (``report_slews`` on the routed block of ``base_vt``, with each source in
 turn). A faster flavour of the driver took 346 to 344 ps only. These nets are
 therefore repaired on the routed database with the extracted parasitics
-(``eco_slew.tcl``, variant ``base_slew``, the frozen block): the resizer
+(``eco_slew.tcl``, variant ``base_slew``): the resizer
 splits each net over its limit less 20% with buffers, only the new cells are
 legalized, and only their nets and the signal nets of cells within 0.5 um
 are routed again, the other wires kept.
+
+The reroute of the slew ECO moved the extracted clock wires a little, and
+``link_clk`` skew read 50.1 ps against 50 ps. The last step on the routed
+database (``eco_skew.tcl``, variant ``base_skew``, the frozen block) gives the
+leaf buffer of a clock's latest register a faster flavour, or that of its
+earliest register a slower one, of the same footprint, and keeps a swap only
+when the spread narrows and setup and hold stay met. It opens no global
+routing, and fails if any net lost its wires or any cell moved. In run
+place-base7 six swaps took ``link_clk`` from 50.1 to 45.3 ps and ``dma_clk``
+from 54.0 to 51.4 ps in the own layout check.
 
 11. Kit update ECO
 ==================
@@ -722,7 +735,7 @@ own flavour, which is wider and may have to move.
 11.3 ECO steps
 --------------
 
-The ECO reads the frozen routed database of the variant ``base_slew`` and
+The ECO reads the frozen routed database of the variant ``base_skew`` and
 writes each step's database into the variant ``eco``. It first extracts the
 frozen block with the raised rules, and the unchanged nets keep these
 parasitics through the repairs. The layer RC of every estimate is the

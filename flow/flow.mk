@@ -117,14 +117,20 @@ eco-hold: finish
 
 # The last setup misses of the routed FLOW_VARIANT are repaired by swapping
 # cells to a faster flavour of the same footprint (flow/scripts/eco_vt.tcl),
-# which changes no placement and no wire, so no detailed route is needed. The
-# result, FLOW_VARIANT_vt, gets ORFS's final report, extraction and GDS, and
-# reruns only when the content of its inputs changed.
+# which changes no placement but leaves the nets of the swapped cells without
+# wires; the slew ECO below routes them again. The result, FLOW_VARIANT_vt,
+# gets ORFS's final report, extraction and GDS, and reruns only when the
+# content of its inputs changed; comment lines of the script do not count.
+# A SPEF's content without its *DATE line, which changes with every
+# extraction of the same block
+SPEF_CONTENT = grep -v '^\*DATE'
+
 VT_VARIANT = $(FLOW_VARIANT)_vt
 VT_RESULTS = $(KITE_WORK)/results/asap7/kite_dma/$(VT_VARIANT)
 VT_STAMP   = $(VT_RESULTS)/eco_vt.stamp
-VT_INPUTS_HASH = cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.spef \
-                 $(KITE_ROOT)/flow/scripts/eco_vt.tcl | sha1sum | cut -c1-40; \
+VT_INPUTS_HASH = { cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc; \
+                   $(SPEF_CONTENT) $(RESULTS)/6_final.spef; \
+                   grep -v '^ *\#' $(KITE_ROOT)/flow/scripts/eco_vt.tcl; } | sha1sum | cut -c1-40; \
                  echo setup=$(KITE_SETUP_MARGIN)
 
 .PHONY: eco-vt
@@ -159,10 +165,11 @@ SLEW_VARIANT     = $(FLOW_VARIANT)_slew
 SLEW_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(SLEW_VARIANT)
 SLEW_STAMP       = $(SLEW_RESULTS)/eco_slew.stamp
 KITE_SLEW_MARGIN ?= 20
-SLEW_INPUTS_HASH = cat $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_final.spef \
-                   $(KITE_ROOT)/flow/scripts/eco_slew.tcl $(KITE_ROOT)/eco/eco_common.tcl \
+SLEW_INPUTS_HASH = { cat $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc; \
+                   $(SPEF_CONTENT) $(VT_RESULTS)/6_final.spef; \
+                   cat $(KITE_ROOT)/flow/scripts/eco_slew.tcl $(KITE_ROOT)/eco/eco_common.tcl \
                    $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl $(KITE_ROOT)/flow/scripts/drt_retry.tcl \
-                   $(KITE_ROOT)/flow/scripts/eco_route.tcl | sha1sum | cut -c1-40; \
+                   $(KITE_ROOT)/flow/scripts/eco_route.tcl; } | sha1sum | cut -c1-40; \
                    echo slew=$(KITE_SLEW_MARGIN)
 
 .PHONY: eco-slew
@@ -193,14 +200,15 @@ eco-slew: eco-vt
 # The leaf buffers of the latest and earliest registers of link_clk and
 # dma_clk take a faster or slower flavour of the same footprint until each
 # skew lies KITE_SKEW_MARGIN inside its limit (flow/scripts/eco_skew.tcl),
-# which changes no placement and no wire. The result, FLOW_VARIANT_skew, is
+# which changes no placement and no wire; the script checks both. The result, FLOW_VARIANT_skew, is
 # the frozen block. It reruns only when the content of its inputs changed.
 SKEW_VARIANT     = $(FLOW_VARIANT)_skew
 SKEW_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(SKEW_VARIANT)
 SKEW_STAMP       = $(SKEW_RESULTS)/eco_skew.stamp
 KITE_SKEW_MARGIN ?= 1.5
-SKEW_INPUTS_HASH = cat $(SLEW_RESULTS)/6_1_fill.odb $(SLEW_RESULTS)/6_1_fill.sdc $(SLEW_RESULTS)/6_final.spef \
-                   $(KITE_ROOT)/flow/scripts/eco_skew.tcl $(KITE_ROOT)/flow/scripts/skew_balance.tcl \
+SKEW_INPUTS_HASH = { cat $(SLEW_RESULTS)/6_1_fill.odb $(SLEW_RESULTS)/6_1_fill.sdc; \
+                   $(SPEF_CONTENT) $(SLEW_RESULTS)/6_final.spef; \
+                   cat $(KITE_ROOT)/flow/scripts/eco_skew.tcl $(KITE_ROOT)/flow/scripts/skew_balance.tcl; } \
                    | sha1sum | cut -c1-40; echo skew=$(KITE_SKEW_MARGIN)
 
 .PHONY: eco-skew
@@ -303,3 +311,10 @@ ci-place:
 	    RUN_LOG_NAME_STEM=3_kite_ci_func KITE_ODB=3_3_place_gp.odb KITE_MODE=func
 	$(ORFS) FLOW_VARIANT=ci run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/ci_checks.tcl \
 	    RUN_LOG_NAME_STEM=3_kite_ci_shift KITE_ODB=3_3_place_gp.odb KITE_MODE=shift
+
+# Prints the input hash of each closing ECO, as its stamp holds it
+.PHONY: eco-hashes
+eco-hashes:
+	@echo "vt   $$($(VT_INPUTS_HASH) | head -1)"
+	@echo "slew $$($(SLEW_INPUTS_HASH) | head -1)"
+	@echo "skew $$($(SKEW_INPUTS_HASH) | head -1)"

@@ -108,7 +108,15 @@ extraction. The ``tx_data`` outputs, worst in place-base6, now meet.
 filled database with its extracted parasitics and repaired setup with a 20
 ps margin by swaps of the threshold-voltage flavour alone
 (``flow/scripts/eco_vt.tcl``). A cell's L, R and SL flavours share footprint
-and pins, so no cell moved and no wire changed, and the script checks that.
+and pins, so no cell moved, and the script checks that. It does not check
+the wires, and they did change: a count of nets without wires in
+``6_1_fill.odb`` (a read of each database in this session, see section 8)
+gave 0 for ``base``, 68 for ``base_vt`` and 0 for ``base_slew``. Ending the
+incremental global routing opened around the swaps took the wires of the
+nets on the swapped cells, so ``base_vt`` is not fully routed, its final
+report below and the partial sign-off run of section 5 judged it with those
+68 nets unrouted, and the slew ECO's detailed route (section 7) routed them
+again.
 Its first run stopped with signal 11 in the global router's callback of the
 master swap (``grt::GlobalRouter::addDirtyNet``), since no global routing
 was loaded; incremental global routing is now opened around the swaps::
@@ -335,6 +343,53 @@ late). From ``5_7_eco_skew.log``::
 
 (Library names shortened.) The third swap narrowed the spread by less than
 0.1 ps. Worst slack in the session stayed +17.4 ps setup and +8.5 ps hold.
-ORFS's final report of ``base_skew``, extracted again: ``dma_clk`` setup
-+16.7 ps, hold +8.5 ps; ``link_clk`` setup +167.1 ps, hold +9.0 ps;
-``apb_clk`` +931.0 and +15.7 ps; no negative slack.
+
+The first run of the script opened incremental global routing around the
+swaps, as ``eco_vt.tcl`` does. A whole sign-off run on its database
+(``build/signoff/skew7``, stopped after 16 groups) failed lvs and parasitics::
+
+   FAIL  lvs          6 of 7 items passed, 1359 s
+         fail opens: 11 of 173646 nets open: clknet_leaf_50_link_clk (u_passthrough/eastward_stage2_q[280]$_SDFF_PN0_/CLK on M1 at 335.286 149.799 um does not reach clkload257/A), ...
+   FAIL  parasitics   0 of 3 items passed, 1808 s
+         fail SS: 11 of 173512 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_9_dma_clk, ...
+
+The input and output nets of the six swapped buffers had lost their wires
+(0 wires in ``6_1_fill.odb`` against about 400 um each in ``base_slew``), and
+its own layout check (53.8 and 32.5 ps) had read those nets unrouted. The
+second run opens no global routing, uses ``replace_cell`` alone and checks
+that every net with wires before the swaps still has them::
+
+   eco_skew: 173512 nets with wires before the swaps, 0 without after
+   eco_skew: 6 clock buffers swapped to another threshold voltage, no cell moved
+
+It made the same six swaps. ORFS's final report of ``base_skew``, extracted
+again: ``dma_clk`` setup +17.4 ps, hold +8.5 ps; ``link_clk`` setup +167.1 ps,
+hold +9.0 ps; ``apb_clk`` +931.0 and +15.7 ps. The same count of nets without
+wires gave 68 for ``base_vt``: its swaps had lost wires in the same way, and
+the slew ECO's route had routed them again (0 for ``base_slew``).
+
+``make checks`` on ``base_skew`` (second run) passed every item::
+
+   CHECK skew_dma_clk PASS 51.4 ps over 27802 registers at SS, SPEF, limit 55 ps
+   CHECK insertion_dma_clk PASS 405.8 ps at SS, SPEF, limit 480 ps
+   CHECK skew_link_clk PASS 45.3 ps over 1174 registers at SS, SPEF, limit 50 ps
+   CHECK insertion_link_clk PASS 410.0 ps at SS, SPEF, limit 480 ps
+   CHECK skew_apb_clk PASS 3.6 ps over 87 registers at SS, SPEF, limit 55 ps
+   CHECK insertion_apb_clk PASS 88.3 ps at SS, SPEF, limit 480 ps
+   CHECK utilization PASS 53.8% of the core, limit 70%
+   CHECK slvt_share PASS 24695 of 171693 instances, limit 35%
+   CHECK scan_shift PASS 19 chains shift 1802 bits intact
+   check_floorplan: pass (0 failures)
+
+with the reset X-check, lookup latency and sequence update as before. The
+late spread that the script steers on (48.8 ps for ``link_clk``) and the own
+check's midway figure (45.3 ps) differ by more than the derate alone; the
+script's target is therefore conservative, not exact.
+
+``base_vt`` was extracted again in this session after a dry run of its
+make target (``make -n``, which still runs a recipe line that calls make)
+had deleted its results; the rebuild made the same 23 swaps with the same
+final figures. Since every extraction writes a new ``*DATE`` line into the
+SPEF, the closing ECOs' input hashes now leave that line out, and the
+stamps of ``base_vt``, ``base_slew`` and ``base_skew`` were written again with
+that rule.

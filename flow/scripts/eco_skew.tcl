@@ -15,7 +15,7 @@
 # changes no placement, pin or wire. A swap is kept only if it narrows the
 # spread and leaves setup and hold met; the script fails if any instance was
 # added, removed, moved or given another footprint, or if any net was added or
-# removed.
+# removed, or if a net lost its wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -94,11 +94,20 @@ proc kite_late_spread {clock_name} {
   return [expr {$latest - $earliest}]
 }
 
-# A master swap calls the global router's callback, which crashed with no
-# global routing loaded (eco_vt.tcl), so incremental global routing is
-# opened around the swaps. It changes only the global routes, not the wires.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental -allow_congestion
+# No global routing is opened around the swaps. With incremental global
+# routing open, as in eco_vt.tcl, the first run of this script lost the
+# wires of every net on the six swapped buffers (11 nets open in sign-off's
+# lvs and parasitics groups), since ending it took the detailed wires of the
+# nets that it marked dirty. Without global routing loaded, replace_cell
+# swapped the drivers of the slew miss in a probe session without a crash.
+# Every net that had wires must still have them; the check below fails
+# otherwise.
+set wired [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
 
 set swaps 0
 foreach {clock_name limit} {link_clk 50 dma_clk 55} {
@@ -161,7 +170,6 @@ foreach {clock_name limit} {link_clk 50 dma_clk 55} {
   puts [format "eco_skew: %s late spread %.1f ps, target %.1f ps" \
     $clock_name [kite_late_spread $clock_name] $target]
 }
-global_route -end_incremental -allow_congestion
 kite_skew_figures "after $swaps swaps"
 
 set swapped 0
@@ -188,6 +196,15 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 if {[llength [$block getNets]] != $net_count} {
   lappend bad "net count $net_count -> [llength [$block getNets]]"
 }
+set unwired 0
+dict for {name one} $wired {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    incr unwired
+    lappend bad "net $name lost its wires"
+  }
+}
+puts "eco_skew: [dict size $wired] nets with wires before the swaps, $unwired without after"
 if {[llength $bad]} {
   error "eco_skew: the swaps changed the layout: [join [lrange $bad 0 19] {; }]"
 }

@@ -10,9 +10,14 @@
 # endpoints in the project's final report, after its repairs after global
 # routing had met a 35 ps margin with the estimates of the global routes.
 # Each cell of the kit has its L, R and SL flavours on one footprint with the
-# same pins, so swapping a cell to a faster flavour changes no placement, no
-# pin and no wire, and the routed database stays routed: no detailed route is
-# needed. Only swaps are allowed here; sizing, buffering, pin swaps, cloning
+# same pins, so swapping a cell to a faster flavour changes no placement and
+# no pin. The swaps do not keep the wires, though: ending the incremental
+# global routing opened around them took the detailed wires of the 68 nets on
+# the 23 swapped cells of run place-base7 (found after sign-off's lvs group
+# failed on the same effect in the first run of eco_skew.tcl). The detailed
+# route of the slew ECO that follows (eco_slew.tcl, eco_route.tcl) routes
+# those nets again; this variant alone is not routed. Only swaps are allowed
+# here; sizing, buffering, pin swaps, cloning
 # and buffer removal all change the layout and are switched off. The script
 # fails if any instance was added, removed, moved or given another footprint,
 # or if any net was added or removed.
