@@ -10,9 +10,9 @@ Kite-DMA is delivered as one hardened block, ``kite_dma``, with one instance
 per chip, on a die of 342.18 x 172.26 um. Port behaviour is given in the
 interface specification and the design in the block specification. The
 figures below come from the routed block of run place-base7 after its
-threshold-voltage and slew ECOs (variant ``base_slew``, the block to be
-handed off), unless a row names another run. The block is not signed off: section 7 lists
-what is open.
+threshold-voltage, slew and clock skew ECOs (variant ``base_skew``, the block
+to be handed off), unless a row names another run. The block gave SIGNOFF PASS in the
+whole sign-off run on ``base_skew``; section 7 lists its known limits.
 
 1. Views
 ========
@@ -48,8 +48,8 @@ rules for all three corners.
 The table gives where each clock enters and its insertion delay, the latest
 register clock arrival at SS with the extracted parasitics, and its skew, as
 the own layout check read them on the routed place-base7 after its
-threshold-voltage and slew ECOs (variant ``base_slew``). Each macro clock
-pin hangs on a buffer of its own beside the leaf buffer of its nearest flop,
+threshold-voltage, slew and clock skew ECOs (variant ``base_skew``). Each
+macro clock pin hangs on a buffer of its own beside the leaf buffer of its nearest flop,
 so macros are clocked with the flops around them and no leaf net carries a
 macro pin, and early clock leaves have a BUFx2 in front of their leaf buffer
 (1,714 on ``dma_clk``, 87 on ``link_clk``), which moves the earliest
@@ -60,8 +60,8 @@ registers later.
    ==========  ==============================  ===========  ===========
    Clock       Pin (edge, layer, offset)       Insertion    Skew
    ==========  ==============================  ===========  ===========
-   dma_clk     south, M5, x = 174.56 um        406.0 ps     53.5 ps
-   link_clk    west, M4, y = 86.97 um          414.0 ps     49.9 ps
+   dma_clk     south, M5, x = 174.56 um        405.8 ps     51.4 ps
+   link_clk    west, M4, y = 86.97 um          410.0 ps     45.3 ps
    apb_clk     south, M5, x = 174.78 um        88.3 ps      3.6 ps
    ==========  ==============================  ===========  ===========
 
@@ -165,16 +165,11 @@ during test. Every scan port has a buffer of its own beside the pin.
 7. Known limits
 ===============
 
-- Data slew exceeds 0.32 ns on 40 pins at SS (worst 0.339 ns), on the
-  loads of two long nets, driven by ``u_tx_path/u_tx_mover/place27500`` and
-  ``u_rx_mover/place28286``, in the whole sign-off run of place-base7; a
-  faster flavour of their drivers took the worst slew only from 346 to 344
-  ps, so the fix needs a buffer and a route.
-- ``link_clk`` skew is 49.9 ps against its limit of 50 ps, with almost no margin.
-- Setup of the routed place-base7 missed by 11.4 ps on 6 endpoints in the
-  whole sign-off run; the threshold-voltage ECO took it to +23.3 ps in the
-  project's final report, and a partial sign-off run judges that database
-  (runs/route_base7.rst).
+- Three closing ECOs on the routed database stand between the routed run
+  and the handed-off block: 23 threshold-voltage swaps for setup, 29 slew
+  buffers with 852 nets routed again, and 6 clock leaf buffers swapped for
+  skew (runs/route_base7.rst). ``dma_clk`` skew is 51.4 ps against 55 ps and
+  setup at SS is +17.4 ps in the project's final report.
 - The SRAM views are typical only, so every figure that touches a macro is
   an estimate.
 - The kit-update ECO has not been run on this frozen block, routed or

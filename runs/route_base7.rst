@@ -393,3 +393,26 @@ final figures. Since every extraction writes a new ``*DATE`` line into the
 SPEF, the closing ECOs' input hashes now leave that line out, and the
 stamps of ``base_vt``, ``base_slew`` and ``base_skew`` were written again with
 that rule.
+
+9. Whole sign-off run on the frozen block
+=========================================
+
+``signoff run signoff/kite_dma.toml -j 6 --record --out build/signoff/skew7``
+on ``base_skew`` (second skew ECO run, scripts of commit b57279d), 102
+minutes beside the kit-update ECO rehearsal, recorded in
+``runs/signoff.csv``::
+
+   PASS  lvs          7 of 7 items passed, 1850 s
+   PASS  drc          3 of 3 items passed, 2296 s
+   PASS  electrical   13 of 13 items passed, 2422 s
+   PASS  parasitics   3 of 3 items passed, 2422 s
+   PASS  slack        45 of 45 items passed, 2433 s
+   PASS  clocks       22 of 22 items passed, 5283 s
+   PASS  ir           2 of 2 items passed, 5413 s
+   PASS  routing      6 of 6 items passed, 6106 s
+   figures: ... power_mw=177.71 period_ns=1.111 setup_slack_ns=0.01736 hold_slack_ns=0.008982 ...
+   SIGNOFF PASS kite_dma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ir group read 1.25% (8.76 mV) on VDD and 1.58% (11.1 mV) on VSS; the
+clocks group's worst clock slew was 33.0 ps. The images of this run record
+(layout, congestion, density, drop, worst path) are of ``base_skew``.

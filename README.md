@@ -9,60 +9,65 @@ tunnel bus across the block in both directions. It is built in ASAP7 at
 900 MHz with OpenROAD-flow-scripts, with 13 SRAM macros, and judged by the
 installed `signoff` command, which is a tool that this project needs.
 
-![Routed layout, run place-base7 after its threshold-voltage ECO](runs/images/route7_layout_small.png)
+![Routed layout, run place-base7 after its closing ECOs](runs/images/route7_layout_small.png)
 
 ## Status
 
-The block is not signed off, and release 1.0 is not cut. Run place-base7
-(`runs/route_base7.rst`) built the block from synthesis with the closing
-repairs made after global routing (delay buffers on early clock leaves, slew
-with `scan_mode` free, setup at a 35 ps margin, hold), routed it with 0
-violations in one detailed route, and closed its last setup misses by 23
-threshold-voltage swaps that move no cell and no wire (`make eco-vt`,
-variant `base_vt`, the frozen block).
+The frozen block is variant `base_skew` of run place-base7
+(`runs/route_base7.rst`): built from synthesis with the closing repairs made
+after global routing, routed with 0 violations in one detailed route, then
+closed by three ECOs on the routed database: 23 threshold-voltage swaps for
+setup (`make eco-vt`, variant `base_vt`), 29 buffers for the last slew misses
+with 852 nets routed again (`make eco-slew`, variant `base_slew`), and 6
+threshold-voltage swaps of clock leaf buffers for skew (`make eco-skew`,
+variant `base_skew`). The swaps of `base_vt` took the wires of the 68 nets
+on the swapped cells; the slew ECO's route routed them again, and the skew
+ECO now checks that no net loses its wires.
 
-The whole `signoff` run of the routed place-base7 before the swaps (variant
-`base`, recorded in `runs/signoff.csv`) gave SIGNOFF OPEN: 26 groups passed
-and two stayed open on their pending rows: setup -11.4 ps
-on 6 endpoints, and data slew over 0.32 ns on 40 pins at SS. A partial run
-(`--only slack,electrical`) on `base_vt` passed slack (setup +23.3 ps, hold
-+9.0 ps; it failed the group only on the pending row, now removed) and left
-the same 40 slew pins, on the loads of two long nets. Every own check
-passes. No whole `signoff` run has judged `base_vt` yet. The kit-update ECO
-has not been run on this frozen block.
+The whole `signoff` run on `base_skew` (`signoff run signoff/kite_dma.toml
+-j 6 --record --out build/signoff/skew7`, at commit b57279d, recorded in
+`runs/signoff.csv`) gave SIGNOFF PASS for `kite_dma`: 28 groups passed, and
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
+`signoff/pending` is empty. The frozen block is signed off; the kit-update
+ECO database is not.
+
+Every own check passes on `base_skew` (`make checks`). The kit-update ECO
+has only been rehearsed on this block (`runs/eco_kit_base7.rst`): its swap
+and repairs ran, and its detailed route was stopped unfinished, so the ECO
+database, its acceptance and its `signoff` run do not exist yet, and release
+1.0 is not cut.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 result of the frozen block and of the kit-update ECO, with the commit and run
 that produced it. Figures that rest on the kit's typical-only SRAM views are
-estimates. "Whole run" is `signoff run signoff/kite_dma.toml -j 10 --record`
-on the routed place-base7 before its threshold-voltage ECO; "partial run" is
-`--only slack,electrical` with `-D final=base_vt`.
+estimates. "Whole run" is `signoff run signoff/kite_dma.toml -j 6 --record
+--out build/signoff/skew7` on `base_skew`, recorded in `runs/signoff.csv`.
 
-| Target | Specification | Frozen block | Kit-update ECO | Commit and run |
+| Target | Specification | Frozen block (`base_skew`) | Kit-update ECO | Commit and run |
 |---|---|---|---|---|
-| Transmit and receive throughput | at least 230.0 Gb/s | met (bench group passed) | not run | 781e0ed, whole run of place-base7 |
-| Lookups per cycle | at least 0.998 | 1.000 | not run | 8751672, bench `test=lookups` |
-| Pass-through latency | exactly 2 link_clk cycles | 2 | not run | 8751672, bench `test=passthrough` |
-| Lookup latency | at most 5 cycles | 4 cycles | not run | 781e0ed, `make checks` of place-base7 |
-| Sequence update | one cycle for back-to-back packets | 1 cycle | not run | 781e0ed, `make checks` of place-base7 |
-| Control outputs after reset | none unknown | 0 unknown bits | not run | 781e0ed, `make checks` of place-base7 |
-| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,664 routed (size group passed) | not run | 781e0ed, run place-base7 |
-| Setup at SS, 5% OCV, extracted | met | +23.3 ps (met); -11.4 ps on 6 endpoints before the swaps | not run | 9081b6e, partial run on `base_vt`; whole run on `base` |
-| Hold at SS and FF, extracted | met | +9.0 ps (met) | not run | 9081b6e, partial run on `base_vt` |
-| Static IR drop | at most 3% per rail | 1.25% VDD, 1.58% VSS (11.1 mV) at 177.7 mW | not run | 781e0ed, whole run of place-base7 |
-| Clock slew (sign-off's clocks check) | 60 ps at TT | met (clocks group, 22 of 22) | not run | 781e0ed, whole run of place-base7 |
-| Data slew | at most 0.32 ns | 0.339 ns on 40 pins at SS (missed) | not run | 9081b6e, partial run on `base_vt` |
-| Utilization | 50% at the start | 50% placed, 53.8% routed | not run | 9081b6e, `make checks` on `base_vt` |
-| SLVT share | at most 35% of instances | 14.4% (24,686 of 171,664) | not run | 9081b6e, `make checks` on `base_vt` |
-| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 53.5 ps and 49.9 ps, both met | not run | 9081b6e, `make checks` on `base_vt` |
-| Insertion delay | at most 480 ps | 406.0 ps dma_clk, 414.0 ps link_clk, 88.3 ps apb_clk | not run | 9081b6e, `make checks` on `base_vt` |
-| Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) on the routed netlist | not run | 9081b6e, `make checks` on `base_vt` |
-| Tunnel columns | only pass-through cells | 0 other cells on the routed block | not run | 9081b6e, `make checks` on `base_vt` |
-| Routing layers | M1 to M7, M8 and M9 for power | 0 overflow at global route, 0 violations after detailed route | not run | 781e0ed, run place-base7 |
-| No banned cell after the kit update | none | 15,035 INVx1 in the place-base5 block | 0 after the swap (trial, not routed) | 2b0d6a5, ECO trial |
-| Frozen instances unmoved | at least 95% | | 97.0% (trial on place-base5, not routed) | 2b0d6a5, ECO trial |
+| Transmit and receive throughput | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s (bench group passed) | not run | b57279d, whole run |
+| Lookups per cycle | at least 0.998 | 1.000 | not run | b57279d, whole run |
+| Pass-through latency | exactly 2 link_clk cycles | 2 | not run | b57279d, whole run |
+| Lookup latency | at most 5 cycles | 4 cycles | not run | b57279d, `make checks` |
+| Sequence update | one cycle for back-to-back packets | 1 cycle | not run | b57279d, `make checks` |
+| Control outputs after reset | none unknown | 0 unknown bits | not run | b57279d, `make checks` |
+| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,693 routed (size group passed) | not run | b57279d, whole run |
+| Setup at SS, 5% OCV, extracted | met | +17.4 ps | +0.7 ps after repair with estimates (rehearsal, not routed) | b57279d, whole run; ECO: a746bc3, rehearsal |
+| Hold at SS and FF, extracted | met | +9.0 ps | +8.0 ps at FF after repair with estimates (rehearsal) | b57279d, whole run |
+| Static IR drop | at most 3% per rail | 1.25% VDD (8.76 mV), 1.58% VSS (11.1 mV) at 177.7 mW | not run | b57279d, whole run |
+| Clock slew (sign-off's clocks check) | 60 ps at TT | 33.0 ps (clocks group, 22 of 22) | not run | b57279d, whole run |
+| Data slew | at most 0.32 ns | met (electrical group, 13 of 13); worst 295.7 ps in the project's session | not run | b57279d, whole run |
+| Utilization | 50% at the start | 50% placed, 53.8% routed | not run | b57279d, `make checks` |
+| SLVT share | at most 35% of instances | 14.4% (24,695 of 171,693) | not run | b57279d, `make checks` |
+| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 51.4 ps and 45.3 ps | not run | b57279d, `make checks` |
+| Insertion delay | at most 480 ps | 405.8 ps dma_clk, 410.0 ps link_clk, 88.3 ps apb_clk | not run | b57279d, `make checks` |
+| Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) on the routed netlist | not run | b57279d, `make checks` |
+| Tunnel columns | only pass-through cells | 0 other cells on the routed block | not run | b57279d, `make checks` |
+| Routing layers | M1 to M7, M8 and M9 for power | 0 overflow at global route, 0 violations after each detailed route | not run | b57279d, run place-base7 |
+| No banned cell after the kit update | none | 15,009 INVx1 (14,652 R, 292 SL, 65 L), no SLVT flop | 0 after the swap (rehearsal, not routed) | a746bc3, rehearsal |
+| Frozen instances unmoved | at least 95% | | 5,078 frozen cells moved in legalization (rehearsal; acceptance not run) | a746bc3, rehearsal |
 
 ## RTL freeze
 
@@ -80,40 +85,43 @@ Closed:
   routed netlist (`signoff`'s bench and gatesim), coverage, mutants (one
   survivor, mutant 98, which changes only an order that the specification
   leaves free), equivalence, structure, size, crossings, DRC, the
-  connectivity trace that stands in for LVS, grid, placement, power,
-  parasitics and corners, all in the whole run of place-base7.
-- Setup and hold: +23.3 ps and +9.0 ps on `base_vt` (partial run), after 23
-  threshold-voltage swaps on the routed block that moved no cell and no wire
-  (`flow/scripts/eco_vt.tcl`); -11.4 ps on 6 endpoints before them, against
-  -30.5 ps on 113 endpoints in place-base6.
-- Clock skew: 53.5 ps on `dma_clk` and 49.9 ps on `link_clk` (limits 55 and
-  50 ps), after delay buffers on early clock leaves at global routing; 64.6
-  and 58.6 ps in place-base5.
-- Detailed routing: 0 violations after six passes in 121 minutes, one route
-  for the frozen block (the closing ECO of place-base6 needed a second).
+  connectivity trace that stands in for LVS, grid, placement, parasitics,
+  corners, electrical, slack, clocks, ir, power and routing: SIGNOFF PASS
+  in the whole run on `base_skew`.
+- Setup and hold at every corner (slack group), after 23 threshold-voltage
+  swaps on the routed block; -11.4 ps on 6 endpoints before them.
+- Data slew: 42 pins over 0.32 ns on the loads of long mover nets, whose
+  extracted wires were twice as slow as any estimate before routing, closed
+  by 29 buffers on the routed block (`flow/scripts/eco_slew.tcl`).
+- Clock skew: 51.4 ps on `dma_clk` and 45.3 ps on `link_clk` (limits 55 and
+  50 ps), after delay buffers on early clock leaves at global routing and six
+  leaf-buffer swaps on the routed block.
+- Detailed routing: 0 violations, in one route of the block (121 minutes)
+  and one route of the slew ECO (82 minutes after a DRT-1231 restart).
 - Tunnel columns: no other cell in the columns of the routed block.
-- Own checks on `base_vt`: 19 of 19 scan chains shift intact, reset X-check
-  0 unknown bits, lookup latency 4 cycles, sequence update 1 cycle,
+- Own checks on `base_skew`: 19 of 19 scan chains shift intact, reset
+  X-check 0 unknown bits, lookup latency 4 cycles, sequence update 1 cycle,
   utilization 53.8%, SLVT 14.4%, insertion within 480 ps on every clock.
-- CI runs the function checks beside the flow; a local run took 17 minutes.
 
 Open:
 
-Each miss also stands in `signoff/pending` with its figure and cause.
-
-- Data slew over 0.32 ns on 40 pins at SS (worst 0.339 ns), all on the loads
-  of two long nets in `u_tx_path/u_tx_mover` and `u_rx_mover`. A faster
-  flavour of their drivers did not close it (346 to 344 ps at worst); each
-  net needs a buffer and an incremental route.
-- No whole `signoff` run has judged `base_vt`, the frozen block; the whole
-  run of place-base7 judged it before its 23 swaps.
-- The kit-update ECO (`eco/`) has been run only as a trial on place-base5
-  (15,035 INVx1 swapped, 97.0% of the other cells kept, setup -57.3 ps with
-  the raised capacitance against -38.9 ps); it has not been run on this
-  frozen block, routed or signed off. Its route now runs in a session of its
-  own (`flow/scripts/eco_route.tcl`).
-- Release 1.0 and the views of the kit-update ECO wait on it.
-- `link_clk` skew is within its limit by 0.1 ps.
+- The kit-update ECO has been rehearsed only (`runs/eco_kit_base7.rst`):
+  15,009 banned inverters swapped, setup with the raised capacitance -18.4
+  ps before and +0.7 ps after repair with estimates, 5,078 frozen cells
+  moved; its detailed route re-routes about half of the nets and was
+  stopped. The ECO of the frozen block, its acceptance, its `signoff` run,
+  its views and release 1.0 wait on a session with about five hours for it.
+- The views of the frozen block (`make views`) are written to `build/views`
+  one corner a session; they are not committed.
+- `eco_vt.tcl` leaves the nets of its swapped cells without wires (68 nets in
+  `base_vt`); the slew ECO's route mends that in this flow, but the script
+  itself has no wire check, unlike `eco_skew.tcl`. The wire check of
+  `eco_skew.tcl` has not been seen to fail on a bad input.
+- A detailed route that keeps the wires of untouched nets still visits the
+  whole block in its first two passes, so an ECO route costs about as much
+  as a full route (82 minutes for 852 nets).
+- CI took 1,439 s in its last run against an aim of 20 minutes; the flow
+  through global placement is most of it.
 - The block has about three times the estimated 50,000 cells (block
   specification, section 2.8).
 - The project's scan shift check does not compare each chain's length with
@@ -128,8 +136,9 @@ The project needs the tools of the machine image: Yosys with read_slang,
 Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7
 platform, and the `signoff` command, which is the project's sign-off.
 `rumur` (Debian package) is needed only for `make model`. Detailed routing
-needs about 70 GB of memory and swap: the router of run place-base7 peaked at
-47.8 GB resident with up to 27 GB in swap. On a machine of 47 GB, add swap on a file
+needs about 80 GB of memory and swap: the router of run place-base7 peaked at
+47.8 GB resident with up to 27 GB in swap, and the slew ECO's route at 47.7
+GB with about 30 GB in swap. On a machine of 47 GB, add swap on a file
 outside the repository (`fallocate`, `mkswap`, `swapon`);
 `flow/scripts/check_memory.sh` stops the route stage before the router starts
 when memory and swap are short.
@@ -140,7 +149,9 @@ when memory and swap are short.
 | `make bench` | the top-level testbench, every run |
 | `make model` | both Murphi models and the negative check (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; each stage reruns only when the content of its inputs changed |
-| `make eco-vt` | the closing setup ECO on the routed block by threshold-voltage swaps alone, variant `base_vt`, the frozen block |
+| `make eco-vt` | the closing setup ECO on the routed block by threshold-voltage swaps alone, variant `base_vt` |
+| `make eco-slew` | the closing slew ECO on `base_vt`: buffers, legalization of the new cells and a route of their nets and neighbours, variant `base_slew` |
+| `make eco-skew` | the closing clock skew ECO on `base_slew` by threshold-voltage swaps of leaf buffers, variant `base_skew`, the frozen block |
 | `make eco-hold` | the closing ECO with buffers, repairs and a second full detailed route, variant `base_hold`; not part of `make signoff` |
 | `make eco-kit` | the kit-update ECO on the frozen block and its acceptance (`eco/eco.mk`), variant `eco` |
 | `make views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty at each corner of the frozen block, in `build/views` (`VIEW_VARIANT=eco` for the ECO's) |
