@@ -54,6 +54,12 @@ KIT_ECO_SCRIPTS   = $(KITE_ROOT)/eco/eco_common.tcl $(KITE_ROOT)/eco/eco_extract
 KIT_ECO_INPUTS    = $(FROZEN_RESULTS)/6_final.odb $(FROZEN_RESULTS)/6_final.sdc \
                     $(addprefix $(KIT_DIR)/,$(KIT_FILES)) $(KIT_ECO_SCRIPTS)
 
+# The route destroys every signal wire and keeps the global routes. The ECO
+# releases the wires of about half the nets anyway (89,516 in the rehearsal
+# on base_skew, runs/eco_kit_base7.rst), and with the other wires kept the
+# router's first pass took 68 minutes and left 64,482 violations, where the
+# first pass of the block's full route took 33 minutes (run base7).
+
 # The list is read when a recipe runs, after kit has made it
 KIT_ORFS = $(ORFS) FLOW_VARIANT=$(KIT_ECO_VARIANT) \
            DONT_USE_CELLS='$(KITE_DONT_USE) $(shell cat $(KIT_DIR)/dont_use.txt)' \
@@ -77,7 +83,7 @@ eco: kit
 	$(KIT_ORFS) run RUN_SCRIPT=$(KITE_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_5_kit_eco && \
 	[ -f $(KIT_ECO_RESULTS)/5_4_eco_grt.odb ] && \
 	$(KIT_ORFS) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_kit_route \
-	    KITE_ROUTE_LOG=5_5_kit_route KITE_ROUTE_KEEP_WIRES=1 && \
+	    KITE_ROUTE_LOG=5_5_kit_route && \
 	[ -f $(KIT_ECO_RESULTS)/6_1_fill.odb ] && \
 	$(KIT_ORFS) do-6_final.sdc do-6_report do-gds && \
 	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(KIT_ECO_VARIANT) \

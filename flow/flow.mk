@@ -302,15 +302,24 @@ check-stages:
 # CI: through global placement, then the constraint and layout checks
 # ------------------------------------------------------------------------------
 
+# CI places without the timing-driven and routability-driven modes of the
+# global placer: its checks judge constraints, macros, supplies, taps and the
+# floorplan, none of which these modes change, and with both modes the global
+# placement took 620 of the 1,154 s of this step in the CI run of 2026-12-24.
+# The block's own placement (make place) keeps both modes.
 ci-place:
 	$(MAKE) -f $(THIS_MAKE) floorplan FLOW_VARIANT=ci
-	$(ORFS) FLOW_VARIANT=ci do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mkdir -p $(KITE_WORK)/ci
 	cp $(KITE_WORK)/results/asap7/kite_dma/ci/3_3_place_gp.odb $(KITE_WORK)/ci/place.odb
+	status=0; \
 	$(ORFS) FLOW_VARIANT=ci run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/ci_checks.tcl \
-	    RUN_LOG_NAME_STEM=3_kite_ci_func KITE_ODB=3_3_place_gp.odb KITE_MODE=func
+	    RUN_LOG_NAME_STEM=3_kite_ci_func KITE_ODB=3_3_place_gp.odb KITE_MODE=func & func=$$!; \
 	$(ORFS) FLOW_VARIANT=ci run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/ci_checks.tcl \
-	    RUN_LOG_NAME_STEM=3_kite_ci_shift KITE_ODB=3_3_place_gp.odb KITE_MODE=shift
+	    RUN_LOG_NAME_STEM=3_kite_ci_shift KITE_ODB=3_3_place_gp.odb KITE_MODE=shift || status=1; \
+	wait $$func || status=1; \
+	exit $$status
 
 # Prints the input hash of each closing ECO, as its stamp holds it
 .PHONY: eco-hashes
