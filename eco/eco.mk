@@ -7,7 +7,7 @@ include $(dir $(ECO_MAKE))../flow/flow.mk
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := eco
-.PHONY: kit eco eco-acceptance
+.PHONY: kit eco eco-acceptance probe-acceptance probe-setup-wires
 
 # ------------------------------------------------------------------------------
 # Kit update
@@ -91,6 +91,41 @@ eco: kit
 	echo "$$hash" > $(KIT_ECO_STAMP)
 
 # ------------------------------------------------------------------------------
+# Last setup misses of the routed ECO block by threshold-voltage swaps
+# ------------------------------------------------------------------------------
+
+# eco/eco_setup.tcl swaps cells on the worst setup paths of the routed and
+# extracted ECO block to a faster flavour of the same footprint, with the
+# kit's banned cells excluded, and checks that no cell moved and no net lost
+# its wires. It writes the variant eco_setup, which then gets the final
+# report with the raised rules and the GDS.
+KIT_SETUP_VARIANT = eco_setup
+KIT_SETUP_RESULTS = $(KITE_WORK)/results/asap7/kite_dma/$(KIT_SETUP_VARIANT)
+KIT_SETUP_STAMP   = $(KIT_SETUP_RESULTS)/kit_setup.stamp
+KIT_SETUP_MARGIN ?= 2
+KIT_SETUP_INPUTS  = $(KIT_ECO_RESULTS)/6_1_fill.odb $(KIT_ECO_RESULTS)/6_final.spef \
+                    $(KITE_ROOT)/eco/eco_setup.tcl $(KITE_ROOT)/eco/eco_common.tcl
+
+.PHONY: eco-setup
+eco-setup: eco
+	@mkdir -p $(KIT_SETUP_RESULTS)
+	@hash="$$(cat $(KIT_SETUP_INPUTS) | sha1sum | cut -c1-40) margin=$(KIT_SETUP_MARGIN)"; \
+	if [ -f $(KIT_SETUP_STAMP) ] && [ -f $(KIT_SETUP_RESULTS)/6_final.gds ] && \
+	   [ "$$hash" = "$$(cat $(KIT_SETUP_STAMP))" ]; then \
+	  echo "eco-setup: inputs unchanged, $(KIT_SETUP_VARIANT) kept"; exit 0; fi; \
+	rm -f $(KIT_SETUP_STAMP) $(KIT_SETUP_RESULTS)/5_* $(KIT_SETUP_RESULTS)/6_*; \
+	cp $(KIT_ECO_RESULTS)/6_1_fill.odb $(KIT_SETUP_RESULTS)/5_route.odb && \
+	cp $(KIT_ECO_RESULTS)/6_1_fill.sdc $(KIT_SETUP_RESULTS)/5_route.sdc && \
+	$(KIT_ORFS) FLOW_VARIANT=$(KIT_SETUP_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/eco/eco_setup.tcl \
+	    RUN_LOG_NAME_STEM=5_8_kit_setup KITE_ECO_RESULTS=$(KIT_ECO_RESULTS) \
+	    KITE_SETUP_MARGIN=$(KIT_SETUP_MARGIN) KITE_HOLD_FLOOR=2 && \
+	[ -f $(KIT_SETUP_RESULTS)/6_1_fill.odb ] && \
+	$(KIT_ORFS) FLOW_VARIANT=$(KIT_SETUP_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(KIT_SETUP_VARIANT) \
+	    LAYER_PARASITICS_FILE=$(KIT_DIR)/setRC.tcl && \
+	echo "$$hash" > $(KIT_SETUP_STAMP)
+
+# ------------------------------------------------------------------------------
 # Acceptance
 # ------------------------------------------------------------------------------
 
@@ -102,3 +137,49 @@ eco-acceptance: eco
 	python3 $(KITE_ROOT)/eco/acceptance.py $(FROZEN_RESULTS)/6_final.odb $(KIT_ECO_RESULTS)/6_final.odb \
 	    --dont-use $(KIT_DIR)/dont_use.txt --work $(KIT_ECO_RESULTS)/acceptance \
 	    | tee $(KIT_ECO_REPORTS)/eco_acceptance.txt
+
+# Fault test of the acceptance script: a database made from the frozen block
+# that breaks every item (eco/probes/acceptance_bad.tcl). The target passes
+# only when acceptance.py fails items (a), (b) and (c) on it.
+PROBE_ACCEPT_WORK = $(KITE_WORK)/probe_acceptance
+
+probe-acceptance:
+	@[ -f $(FROZEN_RESULTS)/6_final.odb ] || { echo "probe-acceptance: no frozen block"; exit 1; }
+	mkdir -p $(PROBE_ACCEPT_WORK)
+	KIT_PROBE_FROZEN=$(FROZEN_RESULTS)/6_final.odb KIT_PROBE_BAD=$(PROBE_ACCEPT_WORK)/bad.odb \
+	    openroad -no_init -no_splash -threads 2 -exit $(KITE_ROOT)/eco/probes/acceptance_bad.tcl \
+	    > $(PROBE_ACCEPT_WORK)/bad.log 2>&1
+	grep '^probe:' $(PROBE_ACCEPT_WORK)/bad.log
+	@if python3 $(KITE_ROOT)/eco/acceptance.py $(FROZEN_RESULTS)/6_final.odb $(PROBE_ACCEPT_WORK)/bad.odb \
+	    --dont-use $(KIT_DIR)/dont_use.txt --work $(PROBE_ACCEPT_WORK) > $(PROBE_ACCEPT_WORK)/acceptance.txt; then \
+	  cat $(PROBE_ACCEPT_WORK)/acceptance.txt; echo "probe-acceptance: FAIL, acceptance passed a bad database"; exit 1; fi; \
+	cat $(PROBE_ACCEPT_WORK)/acceptance.txt; \
+	for item in a b c; do \
+	  grep -q "^FAIL ($$item)" $(PROBE_ACCEPT_WORK)/acceptance.txt || \
+	    { echo "probe-acceptance: FAIL, item ($$item) passed the bad database"; exit 1; }; done; \
+	echo "probe-acceptance: pass, items (a), (b) and (c) each failed the bad database"
+
+# Fault test of the wire check of eco_setup.tcl: the same run on the ECO
+# block in a scratch variant, with every swap also destroying the wires of
+# the swapped cell's output net (eco/probes/eco_setup_wires.tcl), and a
+# margin that makes it swap. It passes only when eco_setup.tcl stops on its
+# wire check.
+PROBE_SETUP_VARIANT = eco_probe_setup
+PROBE_SETUP_RESULTS = $(KITE_WORK)/results/asap7/kite_dma/$(PROBE_SETUP_VARIANT)
+PROBE_SETUP_LOG     = $(KITE_WORK)/logs/asap7/kite_dma/$(PROBE_SETUP_VARIANT)/5_8_probe_setup.log
+
+probe-setup-wires:
+	@[ -f $(KIT_ECO_RESULTS)/6_final.spef ] || { echo "probe-setup-wires: no routed ECO block"; exit 1; }
+	rm -rf $(PROBE_SETUP_RESULTS) && mkdir -p $(PROBE_SETUP_RESULTS)
+	cp $(KIT_ECO_RESULTS)/6_1_fill.odb $(PROBE_SETUP_RESULTS)/5_route.odb
+	cp $(KIT_ECO_RESULTS)/6_1_fill.sdc $(PROBE_SETUP_RESULTS)/5_route.sdc
+	@if $(KIT_ORFS) FLOW_VARIANT=$(PROBE_SETUP_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/eco/probes/eco_setup_wires.tcl \
+	    RUN_LOG_NAME_STEM=5_8_probe_setup KITE_ECO_RESULTS=$(KIT_ECO_RESULTS) \
+	    KITE_SETUP_MARGIN=30 KITE_HOLD_FLOOR=2 > /dev/null 2>&1; then \
+	  echo "probe-setup-wires: FAIL, eco_setup.tcl passed with wires destroyed"; exit 1; fi; \
+	if [ -f $(PROBE_SETUP_RESULTS)/6_1_fill.odb ]; then \
+	  echo "probe-setup-wires: FAIL, eco_setup.tcl wrote 6_1_fill.odb"; exit 1; fi; \
+	grep -E '^probe:|nets with wires before|lost its wires' $(PROBE_SETUP_LOG) | cut -c1-300; \
+	if grep -q 'lost its wires' $(PROBE_SETUP_LOG); then \
+	  echo "probe-setup-wires: pass, the wire check stopped eco_setup.tcl"; \
+	else echo "probe-setup-wires: FAIL, eco_setup.tcl stopped for another reason"; exit 1; fi

@@ -229,6 +229,31 @@ eco-skew: eco-slew
 	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(SKEW_VARIANT) && \
 	echo "$$hash" > $(SKEW_STAMP)
 
+# Fault injection for the wire check of eco_skew.tcl: the same run on the
+# same inputs in a scratch variant, with every swap also destroying the wires
+# of the swapped cell's output net (flow/probes/eco_skew_wires.tcl). The
+# target passes only when eco_skew.tcl stops on its wire check.
+PROBE_SKEW_VARIANT = $(FLOW_VARIANT)_probe_skew
+PROBE_SKEW_RESULTS = $(KITE_WORK)/results/asap7/kite_dma/$(PROBE_SKEW_VARIANT)
+PROBE_SKEW_LOG     = $(KITE_WORK)/logs/asap7/kite_dma/$(PROBE_SKEW_VARIANT)/5_7_probe_skew.log
+
+.PHONY: probe-skew-wires
+probe-skew-wires:
+	@[ -f $(SLEW_RESULTS)/6_1_fill.odb ] || { echo "probe-skew-wires: no $(SLEW_RESULTS)/6_1_fill.odb"; exit 1; }
+	rm -rf $(PROBE_SKEW_RESULTS) && mkdir -p $(PROBE_SKEW_RESULTS)
+	cp $(SLEW_RESULTS)/6_1_fill.odb $(PROBE_SKEW_RESULTS)/5_route.odb
+	cp $(SLEW_RESULTS)/6_1_fill.sdc $(PROBE_SKEW_RESULTS)/5_route.sdc
+	@if $(ORFS) FLOW_VARIANT=$(PROBE_SKEW_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/probes/eco_skew_wires.tcl \
+	    RUN_LOG_NAME_STEM=5_7_probe_skew KITE_BASE_RESULTS=$(SLEW_RESULTS) \
+	    KITE_SKEW_MARGIN=$(KITE_SKEW_MARGIN) > /dev/null 2>&1; then \
+	  echo "probe-skew-wires: FAIL, eco_skew.tcl passed with wires destroyed"; exit 1; fi; \
+	if [ -f $(PROBE_SKEW_RESULTS)/6_1_fill.odb ]; then \
+	  echo "probe-skew-wires: FAIL, eco_skew.tcl wrote 6_1_fill.odb"; exit 1; fi; \
+	grep -E '^probe:|nets with wires before|lost its wires' $(PROBE_SKEW_LOG) | cut -c1-300; \
+	if grep -q 'lost its wires' $(PROBE_SKEW_LOG); then \
+	  echo "probe-skew-wires: pass, the wire check stopped eco_skew.tcl"; \
+	else echo "probe-skew-wires: FAIL, eco_skew.tcl stopped for another reason"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner
 # ------------------------------------------------------------------------------
