@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
         eco-hold eco-vt eco-slew eco-skew views ci-place signoff signoff-run signoff-function checks clean \
-        eco-kit signoff-eco
+        eco-kit signoff-eco signoff-eco-run checks-eco
 
 all: views
 
@@ -65,7 +65,26 @@ signoff-run:
 eco-kit: eco-skew
 	$(MAKE) -f eco/eco.mk eco eco-acceptance NUM_CORES=8
 
+# The layout checks (scan shift on the ECO netlist, utilization, SLVT share,
+# clock skew and insertion with the raised extraction, floorplan) on the ECO
+# block, reported in build/checks_eco. The RTL checks are the frozen block's,
+# since the ECO changes no RTL.
+ECO_RESULTS = build/flow/results/asap7/kite_dma/eco
+
+checks-eco: eco-kit
+	mkdir -p build/checks_eco
+	status=0; \
+	$(MAKE) -f checks/layout.mk checks-layout RESULTS=$(ECO_RESULTS) WORK=build/checks_layout_eco \
+	    REPORTS=build/checks_eco || status=1; \
+	cat build/checks_eco/scan_shift.txt build/checks_eco/layout_targets.txt build/checks_eco/floorplan.txt \
+	    > build/checks_eco/summary.txt || status=1; \
+	cat build/checks_eco/summary.txt; \
+	exit $$status
+
 signoff-eco: eco-kit
+	$(MAKE) --no-print-directory -k -j 2 signoff-eco-run checks-eco
+
+signoff-eco-run:
 	signoff run signoff/kite_dma_eco.toml -j 8 --out build/signoff/kite_dma_eco
 
 # ----------------------------------------------------------------------------

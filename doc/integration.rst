@@ -17,21 +17,23 @@ whole sign-off run on ``base_skew``; section 7 lists its known limits.
 1. Views
 ========
 
-``make views`` builds the hand-off views from the routed database. They are
-listed below.
+``make views`` builds the hand-off views from the routed database of the
+frozen block into ``build/views/base_skew``, and ``make views
+VIEW_VARIANT=eco`` those of the kit-update ECO into ``build/views/eco``. The
+files of each folder are listed below.
 
 .. table:: Hand-off views
 
-   ==========  ============================================  ================================
-   View        File                                          Note
-   ==========  ============================================  ================================
-   GDS         build/views/kite_dma.gds                      with the kit's cells and macros
-   LEF         build/views/kite_dma.lef                      abstract, pins and obstructions
-   Liberty     build/views/kite_dma_{slow,typical,fast}.lib  one session per corner
-   Netlist     build/views/kite_dma.v                        final, with scan
-   SPEF        build/views/kite_dma.spef                     extracted from the routed layout
-   SDC         build/views/kite_dma_{func,shift}.sdc         the block's own constraints by mode
-   ==========  ============================================  ================================
+   ==========  ===============================  ================================
+   View        File in the folder               Note
+   ==========  ===============================  ================================
+   GDS         kite_dma.gds                     with the kit's cells and macros
+   LEF         kite_dma.lef                     abstract, pins and obstructions
+   Liberty     kite_dma_{slow,typical,fast}.lib one session per corner
+   Netlist     kite_dma.v                       final, with scan
+   SPEF        kite_dma.spef                    extracted from the routed layout
+   SDC         kite_dma_{func,shift}.sdc        the block's own constraints by mode
+   ==========  ===============================  ================================
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow

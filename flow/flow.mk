@@ -262,7 +262,7 @@ probe-skew-wires:
 # threshold-voltage, slew and clock skew ECOs (FLOW_VARIANT_skew), which the
 # sign-off configuration judges. VIEW_VARIANT names another routed variant, such as the kit-update
 # ECO's.
-VIEWS        ?= $(KITE_ROOT)/build/views
+VIEWS        ?= $(KITE_ROOT)/build/views/$(VIEW_VARIANT)
 VIEW_VARIANT ?= $(SKEW_VARIANT)
 VIEW_RESULTS  = $(KITE_WORK)/results/asap7/kite_dma/$(VIEW_VARIANT)
 
