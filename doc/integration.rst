@@ -24,16 +24,16 @@ files of each folder are listed below.
 
 .. table:: Hand-off views
 
-   ==========  ===============================  ================================
-   View        File in the folder               Note
-   ==========  ===============================  ================================
-   GDS         kite_dma.gds                     with the kit's cells and macros
-   LEF         kite_dma.lef                     abstract, pins and obstructions
-   Liberty     kite_dma_{slow,typical,fast}.lib one session per corner
-   Netlist     kite_dma.v                       final, with scan
-   SPEF        kite_dma.spef                    extracted from the routed layout
-   SDC         kite_dma_{func,shift}.sdc        the block's own constraints by mode
-   ==========  ===============================  ================================
+   ==========  ==================================  ====================================
+   View        File in the folder                  Note
+   ==========  ==================================  ====================================
+   GDS         kite_dma.gds                        with the kit's cells and macros
+   LEF         kite_dma.lef                        abstract, pins and obstructions
+   Liberty     kite_dma_{slow,typical,fast}.lib    one session per corner
+   Netlist     kite_dma.v                          final, with scan
+   SPEF        kite_dma.spef                       extracted from the routed layout
+   SDC         kite_dma_{func,shift}.sdc           the block's own constraints by mode
+   ==========  ==================================  ====================================
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow
