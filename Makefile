@@ -63,13 +63,13 @@ signoff-run:
 # ----------------------------------------------------------------------------
 
 eco-kit: eco-skew
-	$(MAKE) -f eco/eco.mk eco eco-acceptance NUM_CORES=8
+	$(MAKE) -f eco/eco.mk eco eco-setup eco-acceptance NUM_CORES=8
 
 # The layout checks (scan shift on the ECO netlist, utilization, SLVT share,
 # clock skew and insertion with the raised extraction, floorplan) on the ECO
 # block, reported in build/checks_eco. The RTL checks are the frozen block's,
 # since the ECO changes no RTL.
-ECO_RESULTS = build/flow/results/asap7/kite_dma/eco
+ECO_RESULTS = build/flow/results/asap7/kite_dma/eco_setup
 
 checks-eco: eco-kit
 	mkdir -p build/checks_eco

@@ -102,7 +102,7 @@ eco: kit
 KIT_SETUP_VARIANT = eco_setup
 KIT_SETUP_RESULTS = $(KITE_WORK)/results/asap7/kite_dma/$(KIT_SETUP_VARIANT)
 KIT_SETUP_STAMP   = $(KIT_SETUP_RESULTS)/kit_setup.stamp
-KIT_SETUP_MARGIN ?= 2
+KIT_SETUP_MARGIN ?= 3
 KIT_SETUP_INPUTS  = $(KIT_ECO_RESULTS)/6_1_fill.odb $(KIT_ECO_RESULTS)/6_final.spef \
                     $(KITE_ROOT)/eco/eco_setup.tcl $(KITE_ROOT)/eco/eco_common.tcl
 
@@ -131,11 +131,13 @@ eco-setup: eco
 
 KIT_ECO_REPORTS = $(KITE_WORK)/reports/asap7/kite_dma/$(KIT_ECO_VARIANT)
 
-eco-acceptance: eco
+# The ECO block that is judged and handed off is eco_setup, the routed ECO
+# after its last threshold-voltage swaps
+eco-acceptance: eco-setup
 	mkdir -p $(KIT_ECO_REPORTS)
 	set -o pipefail; \
-	python3 $(KITE_ROOT)/eco/acceptance.py $(FROZEN_RESULTS)/6_final.odb $(KIT_ECO_RESULTS)/6_final.odb \
-	    --dont-use $(KIT_DIR)/dont_use.txt --work $(KIT_ECO_RESULTS)/acceptance \
+	python3 $(KITE_ROOT)/eco/acceptance.py $(FROZEN_RESULTS)/6_final.odb $(KIT_SETUP_RESULTS)/6_final.odb \
+	    --dont-use $(KIT_DIR)/dont_use.txt --work $(KIT_SETUP_RESULTS)/acceptance \
 	    | tee $(KIT_ECO_REPORTS)/eco_acceptance.txt
 
 # Fault test of the acceptance script: a database made from the frozen block

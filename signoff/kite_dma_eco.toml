@@ -7,11 +7,13 @@ design  = "design.json"
 patience = 4
 
 # The ECO (make -f eco/eco.mk eco) runs on the routed database of the frozen
-# variant, from the same synthesis as the frozen block
+# variant, from the same synthesis as the frozen block; its last setup misses
+# are closed by threshold-voltage swaps in the variant eco_setup
+# (make -f eco/eco.mk eco-setup), which is judged here
 [vars]
 variant = "base"
 frozen  = "base_skew"
-eco     = "eco"
+eco     = "eco_setup"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"
