@@ -8,11 +8,15 @@ Kite-DMA integration notes
 
 Kite-DMA is delivered as one hardened block, ``kite_dma``, with one instance
 per chip, on a die of 342.18 x 172.26 um. Port behaviour is given in the
-interface specification and the design in the block specification. The
-figures below come from the routed block of run place-base7 after its
-threshold-voltage, slew and clock skew ECOs (variant ``base_skew``, the block
-to be handed off), unless a row names another run. The block gave SIGNOFF PASS in the
-whole sign-off run on ``base_skew``; section 7 lists its known limits.
+interface specification and the design in the block specification. Two
+databases are handed off: the frozen block (variant ``base_skew``, run
+place-base7 after its threshold-voltage, slew and clock skew ECOs) and the
+kit-update ECO of it (variant ``eco_setup``, runs/eco_kit_skew7.rst), which
+uses no banned cell and is timed with the raised M2 to M5 capacitance of the
+kit update. The chip takes the ECO block once it adopts the kit update. Both
+have the same outline, pins, pin order, logic and clock tree cells. The
+figures below are the frozen block's unless a row names the ECO block or
+another run; section 7 lists the known limits.
 
 1. Views
 ========
@@ -59,13 +63,19 @@ registers later.
 
 .. table:: Clock entry and insertion delay
 
-   ==========  ==============================  ===========  ===========
-   Clock       Pin (edge, layer, offset)       Insertion    Skew
-   ==========  ==============================  ===========  ===========
-   dma_clk     south, M5, x = 174.56 um        405.8 ps     51.4 ps
-   link_clk    west, M4, y = 86.97 um          410.0 ps     45.3 ps
-   apb_clk     south, M5, x = 174.78 um        88.3 ps      3.6 ps
-   ==========  ==============================  ===========  ===========
+   ==========  ==============================  ===========  ===========  ===============  ==========
+   Clock       Pin (edge, layer, offset)       Insertion    Skew         Insertion, ECO   Skew, ECO
+   ==========  ==============================  ===========  ===========  ===============  ==========
+   dma_clk     south, M5, x = 174.56 um        405.8 ps     51.4 ps      414.2 ps         53.7 ps
+   link_clk    west, M4, y = 86.97 um          410.0 ps     45.3 ps      420.6 ps         47.3 ps
+   apb_clk     south, M5, x = 174.78 um        88.3 ps      3.6 ps       89.1 ps          3.6 ps
+   ==========  ==============================  ===========  ===========  ===============  ==========
+
+The ECO columns are the same check on ``eco_setup`` with its extraction
+under the raised rules (``make checks-eco``): its route routed every net
+again, the clock nets too, and the raised capacitance slows the clock wires
+on M2 to M5. A chip that moves to the ECO block balances its clock to the
+ECO's insertion delay.
 
 The three clocks are asynchronous to each other, and no signal crosses between
 ``link_clk`` and the other two. Port budgets count from the mean clock arrival

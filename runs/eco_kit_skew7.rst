@@ -128,8 +128,8 @@ hold at 2 ps or more at both corners, and stopped at 3 ps::
 5. Acceptance
 =============
 
-``eco/acceptance.py`` on ``eco`` (the swap moves no cell, so ``eco_setup``
-has the same places)::
+``eco/acceptance.py`` on ``eco_setup`` (the same figures on ``eco``, since
+the setup swaps move no cell)::
 
    PASS (a) banned cells: 0 remain in the ECO layout (15009 in the frozen one)
    PASS (b) fixed cells: 13 macros and 1152 tunnel flops, 0 moved, turned or missing

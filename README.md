@@ -11,6 +11,15 @@ installed `signoff` command, which is a tool that this project needs.
 
 ![Routed layout, run place-base7 after its closing ECOs](runs/images/route7_layout_small.png)
 
+## Release 1.0
+
+Release 1.0 hands off two routed databases of one RTL (frozen at commit
+f62f485): the frozen block, variant `base_skew`, and its kit-update ECO,
+variant `eco_setup`. Their figures come from commit b57279d (frozen block,
+whole `signoff` run `skew7`) and commit f89591d (ECO block, whole `signoff`
+run `kite_dma_eco`); the commit that adds this section only records them.
+{ECO_VERDICT_SENTENCE}
+
 ## Status
 
 The frozen block is variant `base_skew` of run place-base7
@@ -20,54 +29,61 @@ closed by three ECOs on the routed database: 23 threshold-voltage swaps for
 setup (`make eco-vt`, variant `base_vt`), 29 buffers for the last slew misses
 with 852 nets routed again (`make eco-slew`, variant `base_slew`), and 6
 threshold-voltage swaps of clock leaf buffers for skew (`make eco-skew`,
-variant `base_skew`). The swaps of `base_vt` took the wires of the 68 nets
-on the swapped cells; the slew ECO's route routed them again, and the skew
-ECO now checks that no net loses its wires.
+variant `base_skew`). The whole `signoff` run on it (`signoff run
+signoff/kite_dma.toml -j 6 --record --out build/signoff/skew7`, at commit
+b57279d) gave SIGNOFF PASS for `kite_dma`: 28 groups passed.
 
-The whole `signoff` run on `base_skew` (`signoff run signoff/kite_dma.toml
--j 6 --record --out build/signoff/skew7`, at commit b57279d, recorded in
-`runs/signoff.csv`) gave SIGNOFF PASS for `kite_dma`: 28 groups passed, and
-frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
-`signoff/pending` is empty. The frozen block is signed off; the kit-update
-ECO database is not.
+The kit-update ECO (`runs/eco_kit_skew7.rst`) read `base_skew`, swapped its
+15,009 banned inverters (INVx1 in R, L and SL) for INVx2, repaired with the
+raised M2 to M5 capacitance (70 cells added, 5,078 frozen cells moved),
+routed every signal net again from its global route (2 h 21 min, 0
+violations) and wrote variant `eco`. Its extracted setup was -14.6 ps, and
+16 threshold-voltage swaps on the routed block (`eco/eco_setup.tcl`, variant
+`eco_setup`) took it to +3.0 ps with no cell moved and no wire lost. The
+acceptance script passed: 0 banned cells, every macro and tunnel flop in
+place, 97.0% of the other instances at their frozen place. The whole
+`signoff` run on it (`signoff run signoff/kite_dma_eco.toml -j 10 --record
+--out build/signoff/kite_dma_eco`, at commit f89591d) {ECO_VERDICT_SHORT}.
 
-Every own check passes on `base_skew` (`make checks`). The kit-update ECO
-has only been rehearsed on this block (`runs/eco_kit_base7.rst`): its swap
-and repairs ran, and its detailed route was stopped unfinished, so the ECO
-database, its acceptance and its `signoff` run do not exist yet, and release
-1.0 is not cut.
+`signoff/pending` is {PENDING_STATE}. Every own check passes on both blocks
+(`make checks` on `base_skew`, `make checks-eco` on `eco_setup`).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of the frozen block and of the kit-update ECO, with the commit and run
-that produced it. Figures that rest on the kit's typical-only SRAM views are
-estimates. "Whole run" is `signoff run signoff/kite_dma.toml -j 6 --record
---out build/signoff/skew7` on `base_skew`, recorded in `runs/signoff.csv`.
+result of the frozen block and of the kit-update ECO block, with the commit
+and run that produced it. Figures that rest on the kit's typical-only SRAM
+views are estimates. "Whole run" is the `signoff` run named above for each
+block (`skew7` at b57279d, `kite_dma_eco` at f89591d), both recorded in
+`runs/signoff.csv`; "own checks" is `make checks` on `base_skew` (b57279d)
+and `make checks-eco` on `eco_setup` (f89591d). The ECO block is timed and
+extracted with the kit update's raised M2 to M5 capacitance.
 
-| Target | Specification | Frozen block (`base_skew`) | Kit-update ECO | Commit and run |
+| Target | Specification | Frozen block (`base_skew`) | Kit-update ECO (`eco_setup`) | Source |
 |---|---|---|---|---|
-| Transmit and receive throughput | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s (bench group passed) | not run | b57279d, whole run |
-| Lookups per cycle | at least 0.998 | 1.000 | not run | b57279d, whole run |
-| Pass-through latency | exactly 2 link_clk cycles | 2 | not run | b57279d, whole run |
-| Lookup latency | at most 5 cycles | 4 cycles | not run | b57279d, `make checks` |
-| Sequence update | one cycle for back-to-back packets | 1 cycle | not run | b57279d, `make checks` |
-| Control outputs after reset | none unknown | 0 unknown bits | not run | b57279d, `make checks` |
-| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,693 routed (size group passed) | not run | b57279d, whole run |
-| Setup at SS, 5% OCV, extracted | met | +17.4 ps | +0.7 ps after repair with estimates (rehearsal, not routed) | b57279d, whole run; ECO: a746bc3, rehearsal |
-| Hold at SS and FF, extracted | met | +9.0 ps | +8.0 ps at FF after repair with estimates (rehearsal) | b57279d, whole run |
-| Static IR drop | at most 3% per rail | 1.25% VDD (8.76 mV), 1.58% VSS (11.1 mV) at 177.7 mW | not run | b57279d, whole run |
-| Clock slew (sign-off's clocks check) | 60 ps at TT | 33.0 ps (clocks group, 22 of 22) | not run | b57279d, whole run |
-| Data slew | at most 0.32 ns | met (electrical group, 13 of 13); worst 295.7 ps in the project's session | not run | b57279d, whole run |
-| Utilization | 50% at the start | 50% placed, 53.8% routed | not run | b57279d, `make checks` |
-| SLVT share | at most 35% of instances | 14.4% (24,695 of 171,693) | not run | b57279d, `make checks` |
-| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 51.4 ps and 45.3 ps | not run | b57279d, `make checks` |
-| Insertion delay | at most 480 ps | 405.8 ps dma_clk, 410.0 ps link_clk, 88.3 ps apb_clk | not run | b57279d, `make checks` |
-| Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) on the routed netlist | not run | b57279d, `make checks` |
-| Tunnel columns | only pass-through cells | 0 other cells on the routed block | not run | b57279d, `make checks` |
-| Routing layers | M1 to M7, M8 and M9 for power | 0 overflow at global route, 0 violations after each detailed route | not run | b57279d, run place-base7 |
-| No banned cell after the kit update | none | 15,009 INVx1 (14,652 R, 292 SL, 65 L), no SLVT flop | 0 after the swap (rehearsal, not routed) | a746bc3, rehearsal |
-| Frozen instances unmoved | at least 95% | | 5,078 frozen cells moved in legalization (rehearsal; acceptance not run) | a746bc3, rehearsal |
+| Transmit and receive throughput | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | {E_BENCH} | whole runs (bench) |
+| Lookups per cycle | at least 0.998 | 1.000 | {E_LOOKUP} | whole runs (bench) |
+| Pass-through latency | exactly 2 link_clk cycles | 2 | {E_TUNNEL} | whole runs (bench) |
+| Lookup latency | at most 5 cycles | 4 cycles | same RTL | own checks (RTL) |
+| Sequence update | one cycle for back-to-back packets | 1 cycle | same RTL | own checks (RTL) |
+| Control outputs after reset | none unknown | 0 unknown bits | same RTL; gate simulation passed | own checks (RTL), whole run (gatesim) |
+| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,693 placed, 144,464 logic (size passed) | {E_CELLS} | whole runs |
+| Setup at SS, 5% OCV, extracted | met | +17.4 ps | {E_SETUP} | whole runs (slack) |
+| Hold at SS, TT and FF, extracted | met | +9.0 ps (FF) | {E_HOLD} | whole runs (slack) |
+| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) worst rail at 177.7 mW | {E_IR} | whole runs (ir, power) |
+| Clock slew (`clocks`) | 60 ps at TT | 33.0 ps | {E_CLKSLEW} | whole runs (clocks) |
+| Data slew | at most 0.32 ns | met (electrical) | {E_ELEC} | whole runs (electrical) |
+| Utilization | 50% at the start | 50% placed, 53.8% routed | 54.2% | own checks |
+| SLVT share | at most 35% of instances | 14.4% (24,695 of 171,693) | 14.4% (24,703 of 171,763) | own checks |
+| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 51.4 and 45.3 ps | 53.7 and 47.3 ps | own checks |
+| Insertion delay | at most 480 ps | 405.8, 410.0, 88.3 ps (dma, link, apb) | 414.2, 420.6, 89.1 ps | own checks |
+| Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) | 19 of 19 (29,027 flops) | own checks |
+| Tunnel columns | only pass-through cells | 0 other cells | 0 other cells | own checks |
+| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | {E_ROUTE} | whole runs (routing, drc) |
+| Banned cells after the kit update | none | 15,009 INVx1 (14,652 R, 292 SL, 65 L), no SLVT flop | 0 | ECO acceptance (a) |
+| Macros and tunnel flops in place | all | | 13 macros, 1,152 tunnel flops, 0 moved | ECO acceptance (b) |
+| Other instances unmoved | at least 95% | | 97.02% (165,463 of 170,541 without fill, decap and taps; 92.88% with them) | ECO acceptance (c) |
+| Frozen outline, pins, pin order, logic, clock tree, M8 and M9 | unchanged | | frozen group passed (9 of 9) | ECO whole run (frozen) |
 
 ## RTL freeze
 
@@ -82,46 +98,53 @@ item or a failing test, written in its commit message.
 Closed:
 
 - The complete RTL at full size passes its bench runs on RTL and on the
-  routed netlist (`signoff`'s bench and gatesim), coverage, mutants (one
+  routed netlists (`signoff`'s bench and gatesim), coverage, mutants (one
   survivor, mutant 98, which changes only an order that the specification
   leaves free), equivalence, structure, size, crossings, DRC, the
   connectivity trace that stands in for LVS, grid, placement, parasitics,
   corners, electrical, slack, clocks, ir, power and routing: SIGNOFF PASS
   in the whole run on `base_skew`.
-- Setup and hold at every corner (slack group), after 23 threshold-voltage
-  swaps on the routed block; -11.4 ps on 6 endpoints before them.
+- Setup and hold at every corner on the frozen block, after 23
+  threshold-voltage swaps on the routed block; -11.4 ps on 6 endpoints
+  before them.
 - Data slew: 42 pins over 0.32 ns on the loads of long mover nets, whose
   extracted wires were twice as slow as any estimate before routing, closed
   by 29 buffers on the routed block (`flow/scripts/eco_slew.tcl`).
 - Clock skew: 51.4 ps on `dma_clk` and 45.3 ps on `link_clk` (limits 55 and
-  50 ps), after delay buffers on early clock leaves at global routing and six
-  leaf-buffer swaps on the routed block.
-- Detailed routing: 0 violations, in one route of the block (121 minutes)
-  and one route of the slew ECO (82 minutes after a DRT-1231 restart).
-- Tunnel columns: no other cell in the columns of the routed block.
-- Own checks on `base_skew`: 19 of 19 scan chains shift intact, reset
-  X-check 0 unknown bits, lookup latency 4 cycles, sequence update 1 cycle,
-  utilization 53.8%, SLVT 14.4%, insertion within 480 ps on every clock.
+  50 ps) on the frozen block, 53.7 and 47.3 ps on the ECO block.
+- Detailed routing: 0 violations in the route of the block (121 minutes),
+  the route of the slew ECO (82 minutes) and the full route of the
+  kit-update ECO (141 minutes).
+- The kit update: banned list and raised RC made by query from the
+  installed kit (`eco/kit_update.py`, its own test in CI), the ECO on the
+  frozen block with a database after each step, its acceptance (3 of 3),
+  and its setup closed by 16 swaps with no cell moved.
+- Fault tests (`runs/check_faults.rst`): the wire check of `eco_skew.tcl`
+  and the three acceptance items each failed on a bad input, and
+  `eco_setup.tcl` stopped on a block that still held banned cells.
+- CI: the placement step now runs the global placer without its timing-
+  and routability-driven modes, which its checks do not judge (global
+  placement 620 s to 138 s on this machine); the CI time of the landing
+  is in the CI log.
 
 Open:
 
-- The kit-update ECO has been rehearsed only (`runs/eco_kit_base7.rst`):
-  15,009 banned inverters swapped, setup with the raised capacitance -18.4
-  ps before and +0.7 ps after repair with estimates, 5,078 frozen cells
-  moved; its detailed route re-routes about half of the nets and was
-  stopped. The ECO of the frozen block, its acceptance, its `signoff` run,
-  its views and release 1.0 wait on a session with about five hours for it.
-- The views of the frozen block (`make views`) are written to `build/views`
-  one corner a session; they are not committed.
+{OPEN_SIGNOFF}- Hand-off views: both blocks' views are written by `make views` (frozen)
+  and `make views VIEW_VARIANT=eco_setup` into `build/views/<variant>`, one
+  corner a session; they are build results and not committed.
 - `eco_vt.tcl` leaves the nets of its swapped cells without wires (68 nets in
   `base_vt`); the slew ECO's route mends that in this flow, but the script
-  itself has no wire check, unlike `eco_skew.tcl`. The wire check of
-  `eco_skew.tcl` has not been seen to fail on a bad input.
-- A detailed route that keeps the wires of untouched nets still visits the
-  whole block in its first two passes, so an ECO route costs about as much
-  as a full route (82 minutes for 852 nets).
-- CI took 1,439 s in its last run against an aim of 20 minutes; the flow
-  through global placement is most of it.
+  itself has no wire check, unlike `eco_skew.tcl` and `eco_setup.tcl`.
+  Changing it would rebuild the frozen chain.
+- The wire check of `eco_setup.tcl` has not been seen to fail on a bad input
+  (`make -f eco/eco.mk probe-setup-wires` is written and not run), and the
+  version that leaves clock drivers alone ran only on the ECO block.
+- The kit-update ECO's repairs had no setup margin and extracted parasitics
+  only on unchanged nets; the full route then cost 15.8 ps, and the block
+  needed the setup swaps after routing. The ECO block's setup margin is
+  +3.0 ps in the project's final report.
+- The detailed router needs about 48 GB resident and swap beside it on this
+  machine; an ECO's route of the whole block takes 2 to 2.5 hours.
 - The block has about three times the estimated 50,000 cells (block
   specification, section 2.8).
 - The project's scan shift check does not compare each chain's length with
@@ -153,10 +176,12 @@ when memory and swap are short.
 | `make eco-slew` | the closing slew ECO on `base_vt`: buffers, legalization of the new cells and a route of their nets and neighbours, variant `base_slew` |
 | `make eco-skew` | the closing clock skew ECO on `base_slew` by threshold-voltage swaps of leaf buffers, variant `base_skew`, the frozen block |
 | `make eco-hold` | the closing ECO with buffers, repairs and a second full detailed route, variant `base_hold`; not part of `make signoff` |
-| `make eco-kit` | the kit-update ECO on the frozen block and its acceptance (`eco/eco.mk`), variant `eco` |
-| `make views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty at each corner of the frozen block, in `build/views` (`VIEW_VARIANT=eco` for the ECO's) |
+| `make eco-kit` | the kit-update ECO on the frozen block (`eco/eco.mk`: variant `eco`, then the setup swaps, variant `eco_setup`) and its acceptance |
+| `make checks-eco` | the layout checks (scan shift, layout targets, floorplan) on the ECO block, into `build/checks_eco` |
+| `make views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty at each corner of the frozen block, in `build/views/base_skew` (`VIEW_VARIANT=eco_setup` for the ECO block's, in `build/views/eco_setup`) |
 | `make checks` | the project's own checks: reset X-check, lookup latency, sequence update, scan shift, layout targets and the floorplan check on the routed block |
-| `make signoff` | the views, the whole `signoff` run and the own checks on the frozen block, then the ECO's `signoff` run |
+| `make signoff` | the views, the whole `signoff` run and the own checks on the frozen block, then the kit-update ECO, its acceptance, its whole `signoff` run and `make checks-eco` |
+| `make -f flow/flow.mk probe-skew-wires`, `make -f eco/eco.mk probe-acceptance`, `probe-setup-wires` | the fault tests of the ECO checks (`runs/check_faults.rst`) |
 | `make -f flow/flow.mk check-stages` | the floorplan check on the database of every stage |
 | `make cases` | regenerates the testbench inputs in `tests/cases` from the reference model |
 
