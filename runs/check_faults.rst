@@ -46,12 +46,28 @@ slack from 17.4 to 27.3 ps, with hold at 8.5 ps and 0 of 173,512 wired nets
 without wires after. One of the three swaps was a dma_clk buffer
 (``clkbuf_8_118_0_dma_clk`` to SL), which lies on the launch clock's part of
 the path. The script has since left every cell that drives a clock net
-alone; that version has not been run on this input.
+alone; that version ran on the routed ECO block (below and
+runs/eco_kit_skew7.rst), not on this input.
 
-Not run yet
------------
+Wire check of ``eco_setup.tcl``
+-------------------------------
 
-- The wire check of ``eco_setup.tcl`` (``make -f eco/eco.mk
-  probe-setup-wires``), which needs the routed ECO block.
+- Command: ``make -f eco/eco.mk probe-setup-wires`` (2026-12-24).
+- Bad input: the routed ECO block ``eco`` with a 30 ps setup margin, and
+  every ``replace_cell`` of the script (trial swaps and their undoing too)
+  also destroying the wires of its cell's output net
+  (``eco/probes/eco_setup_wires.tcl``).
+- Printed: "173582 nets with wires before the swaps, 28 without after",
+  then "the swaps changed the layout: net u_rx_mover/u_retire/net23002 lost
+  its wires; ...". The script stopped and wrote no database; the target
+  passed.
+
+The same script without the fault, on the same block at a 3 ps margin
+(variant ``eco_setup``), made 16 swaps and lost no wire
+(runs/eco_kit_skew7.rst, section 4).
+
+Not run
+-------
+
 - ``flow/scripts/eco_vt.tcl`` has no wire check to test (README, open
   items).

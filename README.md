@@ -119,9 +119,10 @@ Closed:
   installed kit (`eco/kit_update.py`, its own test in CI), the ECO on the
   frozen block with a database after each step, its acceptance (3 of 3),
   and its setup closed by 16 swaps with no cell moved.
-- Fault tests (`runs/check_faults.rst`): the wire check of `eco_skew.tcl`
-  and the three acceptance items each failed on a bad input, and
-  `eco_setup.tcl` stopped on a block that still held banned cells.
+- Fault tests (`runs/check_faults.rst`): the wire checks of `eco_skew.tcl`
+  and `eco_setup.tcl` and the three acceptance items each failed on a bad
+  input, and `eco_setup.tcl` stopped on a block that still held banned
+  cells.
 - CI: the placement step now runs the global placer without its timing-
   and routability-driven modes, which its checks do not judge (global
   placement 620 s to 138 s on this machine); the CI time of the landing
@@ -136,9 +137,6 @@ Open:
   `base_vt`); the slew ECO's route mends that in this flow, but the script
   itself has no wire check, unlike `eco_skew.tcl` and `eco_setup.tcl`.
   Changing it would rebuild the frozen chain.
-- The wire check of `eco_setup.tcl` has not been seen to fail on a bad input
-  (`make -f eco/eco.mk probe-setup-wires` is written and not run), and the
-  version that leaves clock drivers alone ran only on the ECO block.
 - The kit-update ECO's repairs had no setup margin and extracted parasitics
   only on unchanged nets; the full route then cost 15.8 ps, and the block
   needed the setup swaps after routing. The ECO block's setup margin is
