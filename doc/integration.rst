@@ -139,19 +139,21 @@ bump plan below, which the block's drop analysis assumes.
 
 The limit of 3% static drop applies to the chip as a whole, so the drop inside
 the block and the drop of the chip above it add. The block takes 2% (14 mV at
-0.7 V) and leaves 1% to the bumps, the package and the chip grid. The whole sign-off run of place-base5 read 1.57% (11.0 mV) at worst
-with these sources, at 175.7 mW in the workload run.
+0.7 V) and leaves 1% to the bumps, the package and the chip grid. The whole
+sign-off run on ``base_skew`` (run skew7) read 1.25% (8.76 mV) on VDD and
+1.58% (11.1 mV) on VSS with these sources, at 177.7 mW in the workload run;
+the ECO block's run is in the README's targets table.
 
 The SRAM power figures are listed below. The specification's figures are
 estimates for analysis; the workload figures are the sign-off's power
 analysis at TT with the workload run's activity (instance table of the whole
-sign-off run of place-base5: internal, switching and leakage power per
-macro), and the Liberty figures the clock-pin energy of the kit's
+sign-off run on ``base_skew``, run skew7: internal, switching and leakage
+power per macro), and the Liberty figures the clock-pin energy of the kit's
 typical-only models at 900 MHz, so both are estimates too. The models give
 each macro a fixed energy per clock edge, so the workload figure follows the
 clock, not the traffic: internal power is 2.42 mW for each single-port
 macro and 4.84 mW for each register file whatever the activity, leakage
-0.129 mW each, and switching on the macro pins 2 to 85 uW.
+0.129 mW each, and switching on the macro pins 2 to 83 uW.
 
 .. table:: SRAM power figures
 
@@ -160,7 +162,7 @@ macro and 4.84 mW for each register file whatever the activity, leakage
    ====================  =====  ===================  ==================  ===================
    fakeram7_64x256       1      4 mW                 2.55 mW             about 2.3 mW
    fakeram_256x64        4      3 mW each            2.55 mW each        about 2.3 mW each
-   fakeregfile_128x64    8      2 mW each            5.00 to 5.06 mW     about 4.7 mW each
+   fakeregfile_128x64    8      2 mW each            5.00 to 5.05 mW     about 4.7 mW each
    ====================  =====  ===================  ==================  ===================
 
 6. Scan
@@ -184,5 +186,14 @@ during test. Every scan port has a buffer of its own beside the pin.
   setup at SS is +17.4 ps in the project's final report.
 - The SRAM views are typical only, so every figure that touches a macro is
   an estimate.
-- The kit-update ECO has not been run on this frozen block, routed or
-  signed off.
+- The ECO block (``eco_setup``) was routed again as a whole, so its wires
+  differ from the frozen block's everywhere, though 97.0% of its cells keep
+  their places. Its setup margin at SS is +3.0 ps and its ``dma_clk`` skew
+  53.7 ps against 55 ps in the project's final report and own check, with
+  the raised capacitance; its hold at FF is +7.2 ps there. Hold inside a
+  block read 4 to 6 ps worse in flat timing at a top than alone on this
+  kit ('signoff help closing'), so a top that times the block flat should
+  check the block's hold paths there.
+- The views of each block are timing models of the ports at one corner per
+  file, written from the functional constraints; the ECO block's are
+  extracted with the raised rules of the kit update.
