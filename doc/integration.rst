@@ -190,10 +190,10 @@ during test. Every scan port has a buffer of its own beside the pin.
   differ from the frozen block's everywhere, though 97.0% of its cells keep
   their places. Its setup margin at SS is +3.0 ps and its ``dma_clk`` skew
   53.7 ps against 55 ps in the project's final report and own check, with
-  the raised capacitance; its hold at FF is +7.2 ps there. Hold inside a
-  block read 4 to 6 ps worse in flat timing at a top than alone on this
-  kit ('signoff help closing'), so a top that times the block flat should
-  check the block's hold paths there.
+  the raised capacitance; its hold at FF is +7.2 ps there. Flat timing at
+  the top can read hold inside a block a few picoseconds worse than the
+  block alone, so a top that times the block flat should check the block's
+  hold paths there.
 - The views of each block are timing models of the ports at one corner per
   file, written from the functional constraints; the ECO block's are
   extracted with the raised rules of the kit update.
