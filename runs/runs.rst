@@ -54,6 +54,8 @@ violation count after its last pass.
    place-base7       threshold swaps       routed      +23.3      0         +8.5    0         0    31,100      route_base7.rst
    place-base7       slew buffers          routed      +17.4      0         +8.5    0         0    31,106      route_base7.rst
    place-base7       clock leaf swaps      routed      +17.4      0         +8.5    0         0    31,106      route_base7.rst
+   kit-update ECO    kit update on skew    routed      -14.6      -444.9    +7.2    0         0    31,330      eco_kit_skew7.rst
+   kit-update ECO    setup swaps           routed      +3.0       0         +7.2    0         0    31,330      eco_kit_skew7.rst
    closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
    route-trial       as place-base3        CTS         -47.7      -3404     +11.5                              route_trial.rst
    route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst
