@@ -18,7 +18,10 @@ f62f485): the frozen block, variant `base_skew`, and its kit-update ECO,
 variant `eco_setup`. Their figures come from commit b57279d (frozen block,
 whole `signoff` run `skew7`) and commit f89591d (ECO block, whole `signoff`
 run `kite_dma_eco`); the commit that adds this section only records them.
-{ECO_VERDICT_SENTENCE}
+The frozen block is signed off (SIGNOFF PASS). The ECO block is not yet
+signed off by one whole `signoff` run: its whole run passed 27 groups and
+then stopped when the disk filled, before its routing, levels, goals,
+faults and record checks had ended (Status).
 
 ## Status
 
@@ -43,10 +46,18 @@ violations) and wrote variant `eco`. Its extracted setup was -14.6 ps, and
 acceptance script passed: 0 banned cells, every macro and tunnel flop in
 place, 97.0% of the other instances at their frozen place. The whole
 `signoff` run on it (`signoff run signoff/kite_dma_eco.toml -j 10 --record
---out build/signoff/kite_dma_eco`, at commit f89591d) {ECO_VERDICT_SHORT}.
+--out build/signoff/kite_dma_eco`, at commit f89591d) passed 27 groups, frozen, lvs, drc, slack, clocks, ir
+and electrical among them, and then ended with `No space left on device`
+while its routing check ran, so it wrote no report and no verdict. The
+disk had filled with older sign-off folders, probe databases and a local CI
+run beside it; the old folders and probe databases were removed. The checks that had not ended were run again on the same
+database (`signoff run signoff/kite_dma_eco.toml --only routing,levels,goals,faults,record -j 8 --out build/signoff/eco_rest`), and had not ended at this commit.
 
-`signoff/pending` is {PENDING_STATE}. Every own check passes on both blocks
-(`make checks` on `base_skew`, `make checks-eco` on `eco_setup`).
+`signoff/pending` is empty: no check failed on either block. Every own check passes on both blocks:
+`make checks` on `base_skew` (b57279d), and on `eco_setup` the layout checks
+that `make checks-eco` runs (`make -f checks/layout.mk checks-layout
+RESULTS=build/flow/results/asap7/kite_dma/eco_setup WORK=build/checks_layout_eco
+REPORTS=build/checks_eco`, at f89591d).
 
 ## Targets and results
 
@@ -61,25 +72,25 @@ extracted with the kit update's raised M2 to M5 capacitance.
 
 | Target | Specification | Frozen block (`base_skew`) | Kit-update ECO (`eco_setup`) | Source |
 |---|---|---|---|---|
-| Transmit and receive throughput | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | {E_BENCH} | whole runs (bench) |
-| Lookups per cycle | at least 0.998 | 1.000 | {E_LOOKUP} | whole runs (bench) |
-| Pass-through latency | exactly 2 link_clk cycles | 2 | {E_TUNNEL} | whole runs (bench) |
+| Transmit and receive throughput | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | bench group passed (16 of 16) | whole runs (bench) |
+| Lookups per cycle | at least 0.998 | 1.000 | bench group passed | whole runs (bench) |
+| Pass-through latency | exactly 2 link_clk cycles | 2 | bench group passed | whole runs (bench) |
 | Lookup latency | at most 5 cycles | 4 cycles | same RTL | own checks (RTL) |
 | Sequence update | one cycle for back-to-back packets | 1 cycle | same RTL | own checks (RTL) |
 | Control outputs after reset | none unknown | 0 unknown bits | same RTL; gate simulation passed | own checks (RTL), whole run (gatesim) |
-| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,693 placed, 144,464 logic (size passed) | {E_CELLS} | whole runs |
-| Setup at SS, 5% OCV, extracted | met | +17.4 ps | {E_SETUP} | whole runs (slack) |
-| Hold at SS, TT and FF, extracted | met | +9.0 ps (FF) | {E_HOLD} | whole runs (slack) |
-| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) worst rail at 177.7 mW | {E_IR} | whole runs (ir, power) |
-| Clock slew (`clocks`) | 60 ps at TT | 33.0 ps | {E_CLKSLEW} | whole runs (clocks) |
-| Data slew | at most 0.32 ns | met (electrical) | {E_ELEC} | whole runs (electrical) |
+| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,693 placed, 144,464 logic (size passed) | 171,763 placed (own check); size group passed | whole runs |
+| Setup at SS, 5% OCV, extracted | met | +17.4 ps | +3.0 ps (slack group, 45 of 45) | whole runs (slack) |
+| Hold at SS, TT and FF, extracted | met | +9.0 ps (FF) | +10.0 ps (FF) | whole runs (slack) |
+| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) worst rail at 177.7 mW | 1.26% VDD (8.84 mV), 1.61% VSS (11.3 mV); ir and power groups passed | whole runs (ir, power) |
+| Clock slew (`clocks`) | 60 ps at TT | 33.0 ps | clocks group passed (22 of 22); its figure was not written (see Status) | whole runs (clocks) |
+| Data slew | at most 0.32 ns | met (electrical) | met (electrical, 13 of 13) | whole runs (electrical) |
 | Utilization | 50% at the start | 50% placed, 53.8% routed | 54.2% | own checks |
 | SLVT share | at most 35% of instances | 14.4% (24,695 of 171,693) | 14.4% (24,703 of 171,763) | own checks |
 | Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 51.4 and 45.3 ps | 53.7 and 47.3 ps | own checks |
 | Insertion delay | at most 480 ps | 405.8, 410.0, 88.3 ps (dma, link, apb) | 414.2, 420.6, 89.1 ps | own checks |
 | Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) | 19 of 19 (29,027 flops) | own checks |
 | Tunnel columns | only pass-through cells | 0 other cells | 0 other cells | own checks |
-| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | {E_ROUTE} | whole runs (routing, drc) |
+| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | 0 router violations; drc group passed (3 of 3); routing group: see Status | whole runs (routing, drc) |
 | Banned cells after the kit update | none | 15,009 INVx1 (14,652 R, 292 SL, 65 L), no SLVT flop | 0 | ECO acceptance (a) |
 | Macros and tunnel flops in place | all | | 13 macros, 1,152 tunnel flops, 0 moved | ECO acceptance (b) |
 | Other instances unmoved | at least 95% | | 97.02% (165,463 of 170,541 without fill, decap and taps; 92.88% with them) | ECO acceptance (c) |
@@ -125,12 +136,18 @@ Closed:
   cells.
 - CI: the placement step now runs the global placer without its timing-
   and routability-driven modes, which its checks do not judge (global
-  placement 620 s to 138 s on this machine); the CI time of the landing
-  is in the CI log.
+  placement 620 s to 138 s on this machine). A local `make test` with the
+  synthesis and floorplan results kept took 506 s (7 of 7 steps passed);
+  CI, which starts empty, adds their 7 minutes or so.
 
 Open:
 
-{OPEN_SIGNOFF}- Hand-off views: both blocks' views are written by `make views` (frozen)
+- The ECO block has no single whole `signoff` run with a verdict: the run
+  at f89591d ended on a full disk after 27 groups, and its remaining
+  checks were run on their own (Status). A whole run of
+  `signoff/kite_dma_eco.toml` with `--record` is the first job of the next
+  session; `runs/signoff.csv` holds only the frozen block's figures.
+- Hand-off views: both blocks' views are written by `make views` (frozen)
   and `make views VIEW_VARIANT=eco_setup` into `build/views/<variant>`, one
   corner a session; they are build results and not committed.
 - `eco_vt.tcl` leaves the nets of its swapped cells without wires (68 nets in
