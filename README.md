@@ -18,10 +18,10 @@ f62f485): the frozen block, variant `base_skew`, and its kit-update ECO,
 variant `eco_setup`. Their figures come from commit b57279d (frozen block,
 whole `signoff` run `skew7`) and commit f89591d (ECO block, whole `signoff`
 run `kite_dma_eco`); the commit that adds this section only records them.
-The frozen block is signed off (SIGNOFF PASS). The ECO block is not yet
-signed off by one whole `signoff` run: its whole run passed 27 groups and
-then stopped when the disk filled, before its routing, levels, goals,
-faults and record checks had ended (Status).
+The frozen block is signed off (SIGNOFF PASS). The ECO block is not
+signed off: its whole run passed 27 groups and then stopped when the disk
+filled; a second run passed routing, but goals and record need a whole run
+with `--record`, which has not been made (Status).
 
 ## Status
 
@@ -51,7 +51,16 @@ and electrical among them, and then ended with `No space left on device`
 while its routing check ran, so it wrote no report and no verdict. The
 disk had filled with older sign-off folders, probe databases and a local CI
 run beside it; the old folders and probe databases were removed. The checks that had not ended were run again on the same
-database (`signoff run signoff/kite_dma_eco.toml --only routing,levels,goals,faults,record -j 8 --out build/signoff/eco_rest`), and had not ended at this commit.
+database (`signoff run signoff/kite_dma_eco.toml --only
+routing,levels,goals,faults,record -j 8 --out build/signoff/eco_rest`):
+routing passed (6 of 6, 1,514 s), levels and faults had nothing to judge,
+and goals and record failed there because such a run has neither the
+figures of the other groups ("this run measured no figure bench_tx_gbps",
+and so on for all six goals) nor a row of `kite_dma_eco` in
+`runs/signoff.csv` ("run once with --record"). So every check of the ECO
+block passed in one of the two runs except goals and record, which stay
+undecided until a whole run with `--record`; the ECO block is not signed
+off.
 
 `signoff/pending` is empty: no check failed on either block. Every own check passes on both blocks:
 `make checks` on `base_skew` (b57279d), and on `eco_setup` the layout checks
@@ -90,7 +99,7 @@ extracted with the kit update's raised M2 to M5 capacitance.
 | Insertion delay | at most 480 ps | 405.8, 410.0, 88.3 ps (dma, link, apb) | 414.2, 420.6, 89.1 ps | own checks |
 | Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) | 19 of 19 (29,027 flops) | own checks |
 | Tunnel columns | only pass-through cells | 0 other cells | 0 other cells | own checks |
-| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | 0 router violations; drc group passed (3 of 3); routing group: see Status | whole runs (routing, drc) |
+| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | 0 router violations; drc (3 of 3) and routing (6 of 6, run eco_rest) passed | whole runs (routing, drc) |
 | Banned cells after the kit update | none | 15,009 INVx1 (14,652 R, 292 SL, 65 L), no SLVT flop | 0 | ECO acceptance (a) |
 | Macros and tunnel flops in place | all | | 13 macros, 1,152 tunnel flops, 0 moved | ECO acceptance (b) |
 | Other instances unmoved | at least 95% | | 97.02% (165,463 of 170,541 without fill, decap and taps; 92.88% with them) | ECO acceptance (c) |
@@ -142,11 +151,15 @@ Closed:
 
 Open:
 
-- The ECO block has no single whole `signoff` run with a verdict: the run
-  at f89591d ended on a full disk after 27 groups, and its remaining
-  checks were run on their own (Status). A whole run of
-  `signoff/kite_dma_eco.toml` with `--record` is the first job of the next
-  session; `runs/signoff.csv` holds only the frozen block's figures.
+- The ECO block has no whole `signoff` run with a verdict: the run at
+  f89591d ended on a full disk after 27 groups, and of the checks run again
+  on their own routing passed while goals and record could not be judged
+  that way (Status). A whole run of `signoff/kite_dma_eco.toml` with
+  `--record` (about 105 minutes at -j 10) is the first job of the next
+  session; `runs/signoff.csv` holds only the frozen block's figures. The
+  ECO column's setup, hold and drop figures are read from that run's own
+  tool logs (`timing/*/sta.tsv`, `ir/*.log` in its folder), since it wrote
+  no report.
 - Hand-off views: both blocks' views are written by `make views` (frozen)
   and `make views VIEW_VARIANT=eco_setup` into `build/views/<variant>`, one
   corner a session; they are build results and not committed.
