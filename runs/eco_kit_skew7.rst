@@ -146,3 +146,37 @@ the setup swaps move no cell)::
 
 The routed layout and the congestion map of ``eco_setup`` from the
 project's final images, reduced to 1,400 pixels wide with ImageMagick.
+
+7. Sign-off runs
+================
+
+``signoff run signoff/kite_dma_eco.toml -j 10 --record --out
+build/signoff/kite_dma_eco`` at commit f89591d passed 27 groups (lock,
+design, bench, coverage, size, structure, placement, equiv, mutants,
+frozen, gatesim, grid, power, drc, rtl, lvs, crossings, ir, macros,
+parasitics, electrical, slack, corners, exceptions, constrained, clocks,
+sdc; rebuilt and antenna had nothing to judge), then ended with
+``OSError: [Errno 28] No space left on device`` during its routing check,
+after 4,736 s, and wrote no report.json, so it gave no verdict and
+recorded nothing. Figures read from its tool logs:
+
+.. table:: ECO block, from the cut whole run's logs
+
+   ===============================  =========================  ==============================
+   Figure                           Value                      File in the run's folder
+   ===============================  =========================  ==============================
+   Setup, func, SS                  +3.0 ps                    timing/func/SS/sta.tsv
+   Hold, func, FF                   +10.0 ps                   timing/func/FF/sta.tsv
+   Static drop, VDD                 1.26% (8.84 mV)            ir/VDD.log
+   Static drop, VSS                 1.61% (11.3 mV)            ir/VSS.log
+   ===============================  =========================  ==============================
+
+``signoff run signoff/kite_dma_eco.toml --only
+routing,levels,goals,faults,record -j 8 --out build/signoff/eco_rest`` on
+the same database then gave routing PASS (6 of 6, 1,514 s), levels and
+faults N/A, goals ERROR ("this run measured no figure bench_tx_gbps", and
+so for each of the six goals, whose figures come from other groups) and
+record ERROR ("runs/signoff.csv has no row for kite_dma_eco"): SIGNOFF
+FAIL for that partial run. The ECO block therefore has every group passed
+in one of the two runs except goals and record, and needs a whole run with
+``--record``.
