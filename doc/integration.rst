@@ -171,6 +171,10 @@ macro and 4.84 mW for each register file whatever the activity, leakage
 The block has 19 scan chains: chains 0 to 15 on ``dma_clk``, 16 and 17 on
 ``link_clk`` (the eastward and westward tunnel stages), and 18 on ``apb_clk``.
 Chains do not mix clocks, and each chain is ordered along its clock leaves.
+Chains 7 and 15 hold 1,738 flops, the other chains on ``dma_clk`` 1,737,
+chains 16 and 17 576 each and chain 18 81: 29,027 scan flops, the same in
+the frozen and the ECO block, whose own scan check compares each chain's
+flops and order with the stitched database.
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 100
 MHz, with 4 ns budgets on every data and scan port. ``scan_mode`` bypasses the
 reset synchronizers, so the resets are controlled directly from their ports

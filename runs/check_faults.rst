@@ -66,6 +66,31 @@ The same script without the fault, on the same block at a 3 ps margin
 (variant ``eco_setup``), made 16 swaps and lost no wire
 (runs/eco_kit_skew7.rst, section 4).
 
+Scan chain order and length checks
+----------------------------------
+
+The scan shift check (``scripts/checks/scan_shift.py``) also compares each
+chain with the stitcher's: the flop order against the netlist of the clock
+tree stage's database of the first variant (``base/4_1_cts.odb``, where
+the restitch of the block specification, section 9, ran), and the length
+against the stitcher's own log lines (FLW-0966).
+
+- Command: ``make -f checks/layout.mk probe-scan-order`` (2026-12-24), on
+  ``base_skew``.
+- Bad input (order): the final netlist with chains 0 and 1 trading flops
+  1000 to 1009 by four traded scan inputs
+  (``checks/probes/scan_segment_swap.py``); each chain still runs from its
+  own scan input to its own scan output with its length unchanged.
+- Printed: "CHECK scan_chain_order FAIL 2 chains; chain 0 differs at flop
+  1000: u_tx_path/u_tracker/stage_write_data[52]$_DFF_P_, stitched
+  u_tx_path/u_tx_mover/queue_q[846]$_DFFE_PP_; chain 1 differs at flop
+  1000: ...", beside "CHECK scan_chain_lengths PASS" and "CHECK scan_shift
+  PASS 19 chains shift 1802 bits intact". The shift simulation alone
+  passed the bad netlist; the order check failed it.
+- Bad input (length): the stitcher's log with chain 3 logged at 1736 flops
+  instead of 1737, with the good netlist.
+- Printed: "CHECK scan_chain_lengths FAIL chain 3 1737 (stitcher 1736)".
+
 Not run
 -------
 

@@ -349,6 +349,10 @@ def main():
     parser.add_argument("--extra", type=int, default=64, help="pattern bits beyond the chain length")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--stitched", help="netlist of the database that the scan stitcher wrote")
+    parser.add_argument("--stitch-log", help="log of the stage that ran the stitcher (FLW-0966 lines)")
+    parser.add_argument("--no-shift", action="store_true",
+                        help="trace and compare only; the shift check is then reported as not run, a FAIL")
     arguments = parser.parse_args()
 
     figures = []
@@ -375,6 +379,65 @@ def main():
     sys.exit(1 if failed else 0)
 
 
+def stitcher_lengths(path, chains):
+    """Chain lengths from the stitcher's FLW-0966 summary lines, one per chain."""
+    lengths = {}
+    with open(path) as stream:
+        for line in stream:
+            if "FLW-0966" not in line:
+                continue
+            match = re.search(r"Scan chain\s+(\d+):\s+(\d+) flops", line)
+            if not match:
+                raise ValueError(f"unparsed stitcher line in {path}: {line.strip()}")
+            chain, length = int(match.group(1)), int(match.group(2))
+            if chain in lengths:
+                raise ValueError(f"chain {chain} is logged twice in {path}")
+            lengths[chain] = length
+    if sorted(lengths) != list(range(chains)):
+        raise ValueError(f"{path} logs chains {sorted(lengths)}, not 0 to {chains - 1}")
+    return [lengths[chain] for chain in range(chains)]
+
+
+def stitched_orders(path, chains, liberty_paths, work):
+    """Flop order of every chain in the netlist of the stitcher's database."""
+    instances, aliases = read_netlist(path)
+    cells, outputs = write_models(os.path.join(work, "cells_stitched.v"), instances, liberty_paths)
+    nets = Nets(instances, aliases)
+    nets.connect(outputs)
+    return [trace_chain(nets, cells, chain)[0] for chain in range(chains)]
+
+
+def compare_stitcher(arguments, chains, lengths, orders, checks):
+    if not arguments.stitch_log:
+        checks.append(("scan_chain_lengths", "FAIL", "no stitcher log given (--stitch-log)"))
+    else:
+        logged = stitcher_lengths(arguments.stitch_log, chains)
+        wrong = [f"chain {chain} {lengths[chain]} (stitcher {logged[chain]})"
+                 for chain in range(chains) if lengths[chain] != logged[chain]]
+        if wrong:
+            checks.append(("scan_chain_lengths", "FAIL", "; ".join(wrong)))
+        else:
+            checks.append(("scan_chain_lengths", "PASS", f"{chains} chain lengths equal the stitcher's log"))
+    if not arguments.stitched:
+        checks.append(("scan_chain_order", "FAIL", "no stitched netlist given (--stitched)"))
+        return
+    reference = stitched_orders(arguments.stitched, chains, arguments.liberty_paths, arguments.work)
+    wrong = []
+    for chain in range(chains):
+        if orders[chain] == reference[chain]:
+            continue
+        index = next((i for i, (a, b) in enumerate(zip(orders[chain], reference[chain])) if a != b),
+                     min(len(orders[chain]), len(reference[chain])))
+        here = orders[chain][index] if index < len(orders[chain]) else "the end"
+        there = reference[chain][index] if index < len(reference[chain]) else "the end"
+        wrong.append(f"chain {chain} differs at flop {index}: {here}, stitched {there}")
+    if wrong:
+        checks.append(("scan_chain_order", "FAIL", f"{len(wrong)} chains; " + "; ".join(wrong)))
+    else:
+        checks.append(("scan_chain_order", "PASS",
+                       f"{chains} chains hold the stitched flops in the stitched order"))
+
+
 def run(arguments, figures, checks):
     os.makedirs(arguments.work, exist_ok=True)
     chains = len(CHAIN_CLOCKS)
@@ -386,6 +449,7 @@ def run(arguments, figures, checks):
                            if "SRAM" not in path)
     if not liberty_paths:
         raise FileNotFoundError(f"no SS Liberty under {library}")
+    arguments.liberty_paths = liberty_paths
     models_path = os.path.join(arguments.work, "cells.v")
     cells, outputs = write_models(models_path, instances, liberty_paths)
     nets = Nets(instances, aliases)
@@ -394,9 +458,11 @@ def run(arguments, figures, checks):
     # Chains, lengths and inversion from the netlist
     lengths = []
     inversions = []
+    orders = []
     wrong_clock = []
     for chain in range(chains):
         flops, inversion = trace_chain(nets, cells, chain)
+        orders.append(flops)
         lengths.append(len(flops))
         inversions.append(inversion)
         for name in flops:
@@ -415,6 +481,14 @@ def run(arguments, figures, checks):
                        f"{len(wrong_clock)} flops on another clock, first {wrong_clock[0]}"))
     else:
         checks.append(("scan_chain_membership", "PASS", f"all {scan_flops} scan flops in chains on their clocks"))
+
+    # Chains against the stitcher: its logged length of each chain, and the
+    # flop order that it left in its own database. Any later step may add
+    # buffers on a scan path but must keep each chain's flops and their order.
+    compare_stitcher(arguments, chains, lengths, orders, checks)
+    if arguments.no_shift:
+        checks.append(("scan_shift", "FAIL", "not run (--no-shift)"))
+        return
 
     # Stimulus, one word of scan inputs per cycle
     cycles = max(lengths) + arguments.extra

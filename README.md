@@ -97,7 +97,7 @@ extracted with the kit update's raised M2 to M5 capacitance.
 | SLVT share | at most 35% of instances | 14.4% (24,695 of 171,693) | 14.4% (24,703 of 171,763) | own checks |
 | Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 51.4 and 45.3 ps | 53.7 and 47.3 ps | own checks |
 | Insertion delay | at most 480 ps | 405.8, 410.0, 88.3 ps (dma, link, apb) | 414.2, 420.6, 89.1 ps | own checks |
-| Scan chains | 19 chains shift intact | 19 of 19 (29,027 flops) | 19 of 19 (29,027 flops) | own checks |
+| Scan chains | 19 chains shift intact, each with the stitcher's flops, order and length | 19 of 19 (29,027 flops), order and length as stitched | 19 of 19 (29,027 flops), order and length as stitched | own checks |
 | Tunnel columns | only pass-through cells | 0 other cells | 0 other cells | own checks |
 | Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | 0 router violations; drc (3 of 3) and routing (6 of 6, run eco_rest) passed | whole runs (routing, drc) |
 | Banned cells after the kit update | none | 15,009 INVx1 (14,652 R, 292 SL, 65 L), no SLVT flop | 0 | ECO acceptance (a) |
@@ -143,6 +143,13 @@ Closed:
   and `eco_setup.tcl` and the three acceptance items each failed on a bad
   input, and `eco_setup.tcl` stopped on a block that still held banned
   cells.
+- Scan chains against the stitcher: the scan shift check now also compares
+  each chain's flop order with the stitcher's database (the clock tree
+  stage of the first variant) and its length with the stitcher's log. Both
+  pass on `base_skew` and `eco_setup`; on a netlist in which chains 0 and
+  1 traded ten flops the order check failed while the shift simulation
+  alone still passed (`make -f checks/layout.mk probe-scan-order`,
+  `runs/check_faults.rst`).
 - CI: the placement step now runs the global placer without its timing-
   and routability-driven modes, which its checks do not judge (global
   placement 620 s to 138 s on this machine). A local `make test` with the
@@ -175,8 +182,6 @@ Open:
   machine; an ECO's route of the whole block takes 2 to 2.5 hours.
 - The block has about three times the estimated 50,000 cells (block
   specification, section 2.8).
-- The project's scan shift check does not compare each chain's length with
-  the stitcher's, so two chains of one clock that swapped tails would pass.
 - A lost RESTART packet can go undetected (review table, M1).
 - Icarus cannot parse parts of the RTL, so the four-state reset check
   simulates Yosys's read_slang elaboration in Icarus rather than the RTL.
