@@ -23,7 +23,8 @@ another run; section 7 lists the known limits.
 
 ``make views`` builds the hand-off views from the routed database of the
 frozen block into ``build/views/base_skew``, and ``make views
-VIEW_VARIANT=eco`` those of the kit-update ECO into ``build/views/eco``. The
+VIEW_VARIANT=eco_setup`` those of the kit-update ECO into
+``build/views/eco_setup``. The
 files of each folder are listed below.
 
 .. table:: Hand-off views
@@ -141,8 +142,11 @@ The limit of 3% static drop applies to the chip as a whole, so the drop inside
 the block and the drop of the chip above it add. The block takes 2% (14 mV at
 0.7 V) and leaves 1% to the bumps, the package and the chip grid. The whole
 sign-off run on ``base_skew`` (run skew7) read 1.25% (8.76 mV) on VDD and
-1.58% (11.1 mV) on VSS with these sources, at 177.7 mW in the workload run;
-the ECO block's run is in the README's targets table.
+1.58% (11.1 mV) on VSS with these sources, at 177.7 mW in the workload run.
+The whole sign-off run on the ECO block ``eco_setup`` (run kite_dma_eco)
+read 1.26% (8.84 mV) on VDD and 1.61% (11.3 mV) on VSS at 179.3 mW; its
+macro power was 85.0 mW against 84.9 mW in skew7, so the table below holds
+for both blocks to within 0.1 mW in all.
 
 The SRAM power figures are listed below. The specification's figures are
 estimates for analysis; the workload figures are the sign-off's power

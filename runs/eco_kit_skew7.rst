@@ -150,6 +150,53 @@ project's final images, reduced to 1,400 pixels wide with ImageMagick.
 7. Sign-off runs
 ================
 
+The sign-off of the ECO block is the third whole run below, which gave
+SIGNOFF PASS; the two runs before it are kept for their record.
+
+Whole run with ``--record`` (SIGNOFF PASS)
+------------------------------------------
+
+``signoff run signoff/kite_dma_eco.toml -j 10 --record --out
+build/signoff/kite_dma_eco`` at commit 21476d9 (2026-12-24, 6,252 s, with
+19 GB free on the disk at its start) ended "SIGNOFF PASS kite_dma_eco: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record". It wrote
+18 figures of ``kite_dma_eco`` to runs/signoff.csv beside those of
+``kite_dma``. Figures from its report.json:
+
+.. table:: ECO block, whole run kite_dma_eco at 21476d9
+
+   ===============================  ===================================
+   Figure                           Value
+   ===============================  ===================================
+   Setup, func, SS / TT / FF        +3.0 / +87.8 / +124.3 ps
+   Hold, func, SS / TT / FF         +29.9 / +19.4 / +10.0 ps
+   Setup, shift, SS                 +4,652.7 ps
+   Static drop, worst rail          1.61% (11.3 mV, VSS); VDD 1.26% (8.84 mV)
+   Power, workload run at TT        179.3 mW (macros 85.0 mW)
+   Clock slew                       35.2 ps
+   Clock skew                       53.7 ps
+   Utilization                      54.2%
+   Wire length                      1,419,722 um, 1,964,322 vias
+   Router violations, DRC           0, 0
+   Cells resized / added / moved    15,027 / 70 / 5,078
+   Nets routed again                95,819
+   ===============================  ===================================
+
+``signoff``'s resized count (15,027) is its own comparison with the frozen
+database; the ECO's logs give 15,009 kit swaps, 2 threshold-voltage
+resizes by the repair step ("RSZ-0051 Resized 2 instances: ... 2 VT") and
+16 setup swaps.
+
+Against the frozen block's run skew7 (b57279d): setup 17.4 to 3.0 ps,
+hold at FF 9.0 to 10.0 ps, worst drop 1.58% to 1.61%, power 177.7 to 179.3
+mW, clock slew 33.0 to 35.2 ps, total wire capacitance at SS 255.4 to 277.8
+pF (the raised M2 to M5 capacitance of the extraction rules and the new
+route).
+
+Earlier whole run, cut by a full disk
+-------------------------------------
+
+
 ``signoff run signoff/kite_dma_eco.toml -j 10 --record --out
 build/signoff/kite_dma_eco`` at commit f89591d passed 27 groups (lock,
 design, bench, coverage, size, structure, placement, equiv, mutants,
@@ -177,6 +224,5 @@ the same database then gave routing PASS (6 of 6, 1,514 s), levels and
 faults N/A, goals ERROR ("this run measured no figure bench_tx_gbps", and
 so for each of the six goals, whose figures come from other groups) and
 record ERROR ("runs/signoff.csv has no row for kite_dma_eco"): SIGNOFF
-FAIL for that partial run. The ECO block therefore has every group passed
-in one of the two runs except goals and record, and needs a whole run with
-``--record``.
+FAIL for that partial run. The whole run above then judged every group at
+once.

@@ -61,3 +61,21 @@ violation count after its last pass.
    route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst
    route-trial       as place-base3        DR failed                                                           route_trial.rst
    ================  ====================  ==========  =========  ========  ======  ========  ===  ==========  ========================
+
+Sign-off runs of release 1.0
+============================
+
+The two whole ``signoff`` runs with ``--record`` whose figures release 1.0
+hands off (runs/signoff.csv holds their figures):
+
+.. table:: Release sign-off runs
+
+   ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
+   Run             Block         Commit    Verdict         Setup   Hold    Drop      Power     Record
+   ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
+   skew7           base_skew     b57279d   SIGNOFF PASS    +17.4   +9.0    1.58%     177.7 mW  route_base7.rst
+   kite_dma_eco    eco_setup     21476d9   SIGNOFF PASS    +3.0    +10.0   1.61%     179.3 mW  eco_kit_skew7.rst
+   ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
+
+Setup and hold here are ``signoff``'s worst figures over its corners in ps
+(setup at SS, hold at FF), and drop its worst rail.

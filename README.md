@@ -16,12 +16,11 @@ installed `signoff` command, which is a tool that this project needs.
 Release 1.0 hands off two routed databases of one RTL (frozen at commit
 f62f485): the frozen block, variant `base_skew`, and its kit-update ECO,
 variant `eco_setup`. Their figures come from commit b57279d (frozen block,
-whole `signoff` run `skew7`) and commit f89591d (ECO block, whole `signoff`
-run `kite_dma_eco`); the commit that adds this section only records them.
-The frozen block is signed off (SIGNOFF PASS). The ECO block is not
-signed off: its whole run passed 27 groups and then stopped when the disk
-filled; a second run passed routing, but goals and record need a whole run
-with `--record`, which has not been made (Status).
+whole `signoff` run `skew7`) and commit 21476d9 (ECO block, whole `signoff`
+run `kite_dma_eco`); the commits after them record these figures and add
+the scan chain order check. Both blocks are signed off: SIGNOFF PASS for
+`kite_dma` and for `kite_dma_eco`, each in one whole run with `--record`,
+and every own check passes on both (Status).
 
 ## Status
 
@@ -46,27 +45,21 @@ violations) and wrote variant `eco`. Its extracted setup was -14.6 ps, and
 acceptance script passed: 0 banned cells, every macro and tunnel flop in
 place, 97.0% of the other instances at their frozen place. The whole
 `signoff` run on it (`signoff run signoff/kite_dma_eco.toml -j 10 --record
---out build/signoff/kite_dma_eco`, at commit f89591d) passed 27 groups, frozen, lvs, drc, slack, clocks, ir
-and electrical among them, and then ended with `No space left on device`
-while its routing check ran, so it wrote no report and no verdict. The
-disk had filled with older sign-off folders, probe databases and a local CI
-run beside it; the old folders and probe databases were removed. The checks that had not ended were run again on the same
-database (`signoff run signoff/kite_dma_eco.toml --only
-routing,levels,goals,faults,record -j 8 --out build/signoff/eco_rest`):
-routing passed (6 of 6, 1,514 s), levels and faults had nothing to judge,
-and goals and record failed there because such a run has neither the
-figures of the other groups ("this run measured no figure bench_tx_gbps",
-and so on for all six goals) nor a row of `kite_dma_eco` in
-`runs/signoff.csv` ("run once with --record"). So every check of the ECO
-block passed in one of the two runs except goals and record, which stay
-undecided until a whole run with `--record`; the ECO block is not signed
-off.
+--out build/signoff/kite_dma_eco`, at commit 21476d9, 6,252 s) gave SIGNOFF
+PASS for `kite_dma_eco`: 29 groups passed, among them frozen (9 of 9),
+lvs, drc, routing (6 of 6), slack (45 of 45), clocks, ir and goals (7 of
+7); antenna, rebuilt, levels, faults and record had nothing to judge, and
+its 18 figures were added to `runs/signoff.csv`. An earlier whole run at
+f89591d had stopped on a full disk during its routing check, after 27
+groups, and gave no verdict (`runs/eco_kit_skew7.rst`, section 7).
 
-`signoff/pending` is empty: no check failed on either block. Every own check passes on both blocks:
-`make checks` on `base_skew` (b57279d), and on `eco_setup` the layout checks
-that `make checks-eco` runs (`make -f checks/layout.mk checks-layout
-RESULTS=build/flow/results/asap7/kite_dma/eco_setup WORK=build/checks_layout_eco
-REPORTS=build/checks_eco`, at f89591d).
+`signoff/pending` is empty: no check failed on either block. Every own check
+passes on both blocks: `make checks` on `base_skew` (b57279d), and on
+`eco_setup` the layout checks that `make checks-eco` runs (`make -f
+checks/layout.mk checks-layout RESULTS=build/flow/results/asap7/kite_dma/eco_setup
+WORK=build/checks_layout_eco REPORTS=build/checks_eco`, at f89591d). The
+scan check with its new order and length comparison was run again on both
+blocks at 626a1eb and passed.
 
 ## Targets and results
 
@@ -74,36 +67,36 @@ The table gives each target of the specification against the measured
 result of the frozen block and of the kit-update ECO block, with the commit
 and run that produced it. Figures that rest on the kit's typical-only SRAM
 views are estimates. "Whole run" is the `signoff` run named above for each
-block (`skew7` at b57279d, `kite_dma_eco` at f89591d), both recorded in
+block (`skew7` at b57279d, `kite_dma_eco` at 21476d9), both recorded in
 `runs/signoff.csv`; "own checks" is `make checks` on `base_skew` (b57279d)
 and `make checks-eco` on `eco_setup` (f89591d). The ECO block is timed and
 extracted with the kit update's raised M2 to M5 capacitance.
 
 | Target | Specification | Frozen block (`base_skew`) | Kit-update ECO (`eco_setup`) | Source |
 |---|---|---|---|---|
-| Transmit and receive throughput | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | bench group passed (16 of 16) | whole runs (bench) |
-| Lookups per cycle | at least 0.998 | 1.000 | bench group passed | whole runs (bench) |
-| Pass-through latency | exactly 2 link_clk cycles | 2 | bench group passed | whole runs (bench) |
+| Transmit and receive throughput | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | 230.0 and 230.4 Gb/s | whole runs (bench) |
+| Lookups per cycle | at least 0.998 | 1.000 | 1.000 | whole runs (bench) |
+| Pass-through latency | exactly 2 link_clk cycles | 2 | 2 | whole runs (bench) |
 | Lookup latency | at most 5 cycles | 4 cycles | same RTL | own checks (RTL) |
 | Sequence update | one cycle for back-to-back packets | 1 cycle | same RTL | own checks (RTL) |
 | Control outputs after reset | none unknown | 0 unknown bits | same RTL; gate simulation passed | own checks (RTL), whole run (gatesim) |
-| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,693 placed, 144,464 logic (size passed) | 171,763 placed (own check); size group passed | whole runs |
-| Setup at SS, 5% OCV, extracted | met | +17.4 ps | +3.0 ps (slack group, 45 of 45) | whole runs (slack) |
+| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,693 placed, 144,464 logic (size passed) | 171,763 placed, 144,464 logic (size passed) | whole runs |
+| Setup at SS, 5% OCV, extracted | met | +17.4 ps | +3.0 ps | whole runs (slack) |
 | Hold at SS, TT and FF, extracted | met | +9.0 ps (FF) | +10.0 ps (FF) | whole runs (slack) |
-| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) worst rail at 177.7 mW | 1.26% VDD (8.84 mV), 1.61% VSS (11.3 mV); ir and power groups passed | whole runs (ir, power) |
-| Clock slew (`clocks`) | 60 ps at TT | 33.0 ps | clocks group passed (22 of 22); its figure was not written (see Status) | whole runs (clocks) |
-| Data slew | at most 0.32 ns | met (electrical) | met (electrical, 13 of 13) | whole runs (electrical) |
+| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) worst rail at 177.7 mW | 1.61% (11.3 mV) worst rail at 179.3 mW | whole runs (ir, power) |
+| Clock slew (`clocks`) | 60 ps at TT | 33.0 ps | 35.2 ps | whole runs (clocks) |
+| Data slew | at most 0.32 ns | met (electrical) | met (electrical) | whole runs (electrical) |
 | Utilization | 50% at the start | 50% placed, 53.8% routed | 54.2% | own checks |
 | SLVT share | at most 35% of instances | 14.4% (24,695 of 171,693) | 14.4% (24,703 of 171,763) | own checks |
 | Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 51.4 and 45.3 ps | 53.7 and 47.3 ps | own checks |
 | Insertion delay | at most 480 ps | 405.8, 410.0, 88.3 ps (dma, link, apb) | 414.2, 420.6, 89.1 ps | own checks |
 | Scan chains | 19 chains shift intact, each with the stitcher's flops, order and length | 19 of 19 (29,027 flops), order and length as stitched | 19 of 19 (29,027 flops), order and length as stitched | own checks |
 | Tunnel columns | only pass-through cells | 0 other cells | 0 other cells | own checks |
-| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | 0 router violations; drc (3 of 3) and routing (6 of 6, run eco_rest) passed | whole runs (routing, drc) |
+| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | 0 router violations, DRC 0 | whole runs (routing, drc) |
 | Banned cells after the kit update | none | 15,009 INVx1 (14,652 R, 292 SL, 65 L), no SLVT flop | 0 | ECO acceptance (a) |
 | Macros and tunnel flops in place | all | | 13 macros, 1,152 tunnel flops, 0 moved | ECO acceptance (b) |
 | Other instances unmoved | at least 95% | | 97.02% (165,463 of 170,541 without fill, decap and taps; 92.88% with them) | ECO acceptance (c) |
-| Frozen outline, pins, pin order, logic, clock tree, M8 and M9 | unchanged | | frozen group passed (9 of 9) | ECO whole run (frozen) |
+| Frozen outline, pins, pin order, logic, clock tree, M8 and M9 | unchanged | | frozen group passed (9 of 9); `signoff` counts 15,027 cells resized, 70 added, 5,078 moved, 95,819 nets routed again | ECO whole run (frozen) |
 
 ## RTL freeze
 
@@ -123,7 +116,8 @@ Closed:
   leaves free), equivalence, structure, size, crossings, DRC, the
   connectivity trace that stands in for LVS, grid, placement, parasitics,
   corners, electrical, slack, clocks, ir, power and routing: SIGNOFF PASS
-  in the whole run on `base_skew`.
+  in the whole run on `base_skew` (`skew7`) and in the whole run on
+  `eco_setup` (`kite_dma_eco`), which also passed the frozen group.
 - Setup and hold at every corner on the frozen block, after 23
   threshold-voltage swaps on the routed block; -11.4 ps on 6 endpoints
   before them.
@@ -138,7 +132,9 @@ Closed:
 - The kit update: banned list and raised RC made by query from the
   installed kit (`eco/kit_update.py`, its own test in CI), the ECO on the
   frozen block with a database after each step, its acceptance (3 of 3),
-  and its setup closed by 16 swaps with no cell moved.
+  its setup closed by 16 swaps with no cell moved, and its sign-off with
+  the generated extraction rules (SIGNOFF PASS, setup +3.0 ps, hold +10.0
+  ps at FF).
 - Fault tests (`runs/check_faults.rst`): the wire checks of `eco_skew.tcl`
   and `eco_setup.tcl` and the three acceptance items each failed on a bad
   input, and `eco_setup.tcl` stopped on a block that still held banned
@@ -158,15 +154,6 @@ Closed:
 
 Open:
 
-- The ECO block has no whole `signoff` run with a verdict: the run at
-  f89591d ended on a full disk after 27 groups, and of the checks run again
-  on their own routing passed while goals and record could not be judged
-  that way (Status). A whole run of `signoff/kite_dma_eco.toml` with
-  `--record` (about 105 minutes at -j 10) is the first job of the next
-  session; `runs/signoff.csv` holds only the frozen block's figures. The
-  ECO column's setup, hold and drop figures are read from that run's own
-  tool logs (`timing/*/sta.tsv`, `ir/*.log` in its folder), since it wrote
-  no report.
 - Hand-off views: both blocks' views are written by `make views` (frozen)
   and `make views VIEW_VARIANT=eco_setup` into `build/views/<variant>`, one
   corner a session; they are build results and not committed.
