@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
         eco-hold eco-vt eco-slew eco-skew views ci-place signoff signoff-run signoff-function checks clean \
-        eco-kit signoff-eco signoff-eco-run checks-eco
+        eco-kit signoff-eco signoff-eco-run checks-eco views-frozen views-eco
 
 all: views
 
@@ -33,8 +33,18 @@ signoff-function:
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
-synth floorplan place cts route finish eco-hold eco-vt eco-slew eco-skew views ci-place:
+synth floorplan place cts route finish eco-hold eco-vt eco-slew eco-skew ci-place:
 	$(MAKE) -f flow/flow.mk $@ NUM_CORES=8
+
+# Hand-off views of both blocks: the frozen block (base_skew) and the
+# kit-update ECO block (eco_setup), each in build/views/<variant>
+views: views-frozen views-eco
+
+views-frozen:
+	$(MAKE) -f flow/flow.mk views NUM_CORES=8
+
+views-eco: eco-kit
+	$(MAKE) -f flow/flow.mk views VIEW_VARIANT=eco_setup NUM_CORES=8
 
 # ----------------------------------------------------------------------------
 # Sign-off: the routed block, its views, the sign-off run and own checks
@@ -51,7 +61,7 @@ checks:
 
 # The sign-off run and the own checks run side by side once the views exist;
 # -k lets each finish when the other fails, and make fails if either did.
-signoff: views eco-skew
+signoff: views-frozen eco-skew
 	$(MAKE) --no-print-directory -k -j 2 signoff-run checks
 	$(MAKE) --no-print-directory signoff-eco
 
@@ -81,7 +91,7 @@ checks-eco: eco-kit
 	cat build/checks_eco/summary.txt; \
 	exit $$status
 
-signoff-eco: eco-kit
+signoff-eco: views-eco
 	$(MAKE) --no-print-directory -k -j 2 signoff-eco-run checks-eco
 
 signoff-eco-run:

@@ -22,9 +22,8 @@ another run; section 7 lists the known limits.
 ========
 
 ``make views`` builds the hand-off views from the routed database of the
-frozen block into ``build/views/base_skew``, and ``make views
-VIEW_VARIANT=eco_setup`` those of the kit-update ECO into
-``build/views/eco_setup``. The
+frozen block into ``build/views/base_skew`` (``make views-frozen``) and those
+of the kit-update ECO into ``build/views/eco_setup`` (``make views-eco``). The
 files of each folder are listed below.
 
 .. table:: Hand-off views

@@ -154,9 +154,18 @@ Closed:
 
 Open:
 
-- Hand-off views: both blocks' views are written by `make views` (frozen)
-  and `make views VIEW_VARIANT=eco_setup` into `build/views/<variant>`, one
-  corner a session; they are build results and not committed.
+- Hand-off views: both blocks' views were written by `make views` (frozen)
+  and `make views VIEW_VARIANT=eco_setup` before `make views` wrote both;
+  they are build results and not committed. The new `make views` itself has
+  not been run.
+- `make signoff` has not been run as one command from a clean checkout
+  (about 8 hours for the frozen chain, 3.5 for the kit-update ECO and 3.5
+  for the two `signoff` runs, more than a session on this machine). Each of
+  its steps was run on this machine with the results of the steps before it
+  kept in `build/`, with the commands that this README and `runs/` name;
+  the two `signoff` runs of release 1.0 were made with `--record`, while
+  `make signoff` runs them without it, so that they compare their figures
+  with `runs/signoff.csv`.
 - `eco_vt.tcl` leaves the nets of its swapped cells without wires (68 nets in
   `base_vt`); the slew ECO's route mends that in this flow, but the script
   itself has no wire check, unlike `eco_skew.tcl` and `eco_setup.tcl`.
@@ -198,9 +207,9 @@ when memory and swap are short.
 | `make eco-hold` | the closing ECO with buffers, repairs and a second full detailed route, variant `base_hold`; not part of `make signoff` |
 | `make eco-kit` | the kit-update ECO on the frozen block (`eco/eco.mk`: variant `eco`, then the setup swaps, variant `eco_setup`) and its acceptance |
 | `make checks-eco` | the layout checks (scan shift, layout targets, floorplan) on the ECO block, into `build/checks_eco` |
-| `make views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty at each corner of the frozen block, in `build/views/base_skew` (`VIEW_VARIANT=eco_setup` for the ECO block's, in `build/views/eco_setup`) |
+| `make views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty at each corner (one OpenROAD run a corner) of both blocks: `make views-frozen` into `build/views/base_skew`, `make views-eco` (after the kit-update ECO) into `build/views/eco_setup` |
 | `make checks` | the project's own checks: reset X-check, lookup latency, sequence update, scan shift, layout targets and the floorplan check on the routed block |
-| `make signoff` | the views, the whole `signoff` run and the own checks on the frozen block, then the kit-update ECO, its acceptance, its whole `signoff` run and `make checks-eco` |
+| `make signoff` | the frozen block's views, its whole `signoff` run and the own checks, then the kit-update ECO, its acceptance, its views, its whole `signoff` run and `make checks-eco`; the two `signoff` runs compare their figures with `runs/signoff.csv` |
 | `make -f flow/flow.mk probe-skew-wires`, `make -f eco/eco.mk probe-acceptance`, `probe-setup-wires` | the fault tests of the ECO checks (`runs/check_faults.rst`) |
 | `make -f flow/flow.mk check-stages` | the floorplan check on the database of every stage |
 | `make cases` | regenerates the testbench inputs in `tests/cases` from the reference model |
