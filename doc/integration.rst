@@ -197,7 +197,8 @@ during test. Every scan port has a buffer of its own beside the pin.
   differ from the frozen block's everywhere, though 97.0% of its cells keep
   their places. Its setup margin at SS is +3.0 ps and its ``dma_clk`` skew
   53.7 ps against 55 ps in the project's final report and own check, with
-  the raised capacitance; its hold at FF is +7.2 ps there. Flat timing at
+  the raised capacitance; its hold at FF is +7.2 ps there, and +10.0 ps in
+  the whole sign-off run kite_dma_eco (setup +3.0 ps). Flat timing at
   the top can read hold inside a block a few picoseconds worse than the
   block alone, so a top that times the block flat should check the block's
   hold paths there.
