@@ -154,10 +154,9 @@ Closed:
 
 Open:
 
-- Hand-off views: both blocks' views were written by `make views` (frozen)
-  and `make views VIEW_VARIANT=eco_setup` before `make views` wrote both;
-  they are build results and not committed. The new `make views` itself has
-  not been run.
+- Hand-off views: `make views` wrote both blocks' views (2026-12-24, 42
+  minutes with every stage and ECO kept, the ECO acceptance passing again
+  on the way); they are build results and not committed.
 - `make signoff` has not been run as one command from a clean checkout
   (about 8 hours for the frozen chain, 3.5 for the kit-update ECO and 3.5
   for the two `signoff` runs, more than a session on this machine). Each of
