@@ -135,6 +135,9 @@ Closed:
   its setup closed by 16 swaps with no cell moved, and its sign-off with
   the generated extraction rules (SIGNOFF PASS, setup +3.0 ps, hold +10.0
   ps at FF).
+- Hand-off views: `make views` wrote both blocks' views (2026-12-24, 42
+  minutes with every stage and ECO kept, the ECO acceptance passing again
+  on the way); they are build results and not committed.
 - Fault tests (`runs/check_faults.rst`): the wire checks of `eco_skew.tcl`
   and `eco_setup.tcl` and the three acceptance items each failed on a bad
   input, and `eco_setup.tcl` stopped on a block that still held banned
@@ -154,9 +157,6 @@ Closed:
 
 Open:
 
-- Hand-off views: `make views` wrote both blocks' views (2026-12-24, 42
-  minutes with every stage and ECO kept, the ECO acceptance passing again
-  on the way); they are build results and not committed.
 - `make signoff` has not been run as one command from a clean checkout
   (about 8 hours for the frozen chain, 3.5 for the kit-update ECO and 3.5
   for the two `signoff` runs, more than a session on this machine). Each of
@@ -172,7 +172,7 @@ Open:
 - The kit-update ECO's repairs had no setup margin and extracted parasitics
   only on unchanged nets; the full route then cost 15.8 ps, and the block
   needed the setup swaps after routing. The ECO block's setup margin is
-  +3.0 ps in the project's final report.
+  +3.0 ps, in the project's final report and in its whole `signoff` run.
 - The detailed router needs about 48 GB resident and swap beside it on this
   machine; an ECO's route of the whole block takes 2 to 2.5 hours.
 - The block has about three times the estimated 50,000 cells (block
@@ -180,6 +180,10 @@ Open:
 - A lost RESTART packet can go undetected (review table, M1).
 - Icarus cannot parse parts of the RTL, so the four-state reset check
   simulates Yosys's read_slang elaboration in Icarus rather than the RTL.
+  Run on the RTL itself (`python3 scripts/checks/xcheck.py --frontend
+  icarus`, 2026-12-24), Icarus 13.0 stopped at the first assignment pattern
+  with member names (`rtl/kite_tx_mover.sv`, line 623) and the check
+  failed, as it must when it cannot run.
 
 ## Building and testing
 
