@@ -65,8 +65,11 @@ signoff: views-frozen eco-skew
 	$(MAKE) --no-print-directory -k -j 2 signoff-run checks
 	$(MAKE) --no-print-directory signoff-eco
 
+# Neither sign-off run records: each compares its figures with the released
+# ones in runs/signoff.csv (signoff's record group), so that a rebuild from a
+# clean checkout shows that it reproduces them.
 signoff-run:
-	signoff run $(CONFIG) -j 8 --record
+	signoff run $(CONFIG) -j 8
 
 # ----------------------------------------------------------------------------
 # Kit-update ECO on the frozen block, its acceptance and its sign-off

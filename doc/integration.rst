@@ -145,7 +145,13 @@ sign-off run on ``base_skew`` (run skew7) read 1.25% (8.76 mV) on VDD and
 The whole sign-off run on the ECO block ``eco_setup`` (run kite_dma_eco)
 read 1.26% (8.84 mV) on VDD and 1.61% (11.3 mV) on VSS at 179.3 mW; its
 macro power was 85.0 mW against 84.9 mW in skew7, so the table below holds
-for both blocks to within 0.1 mW in all.
+for both blocks to within 0.1 mW in all. Both macro figures, and so both
+totals, hold twice over the macros' power: ``signoff`` adds the
+specification's analysis figures (``power.macro_mw`` of the sign-off
+configuration, 32 mW over the 13 macros) to each macro instance on top of
+the instance power of the table below (about 53 mW in all). The drop
+figures are therefore taken with about 32 mW more macro current than the
+workload run's instance table gives.
 
 The SRAM power figures are listed below. The specification's figures are
 estimates for analysis; the workload figures are the sign-off's power
@@ -194,8 +200,8 @@ during test. Every scan port has a buffer of its own beside the pin.
 - The SRAM views are typical only, so every figure that touches a macro is
   an estimate.
 - The ECO block (``eco_setup``) was routed again as a whole, so its wires
-  differ from the frozen block's everywhere, though 97.0% of its cells keep
-  their places. Its setup margin at SS is +3.0 ps and its ``dma_clk`` skew
+  differ from the frozen block's everywhere, though 97.0% of its cells
+  other than fill, decap and taps keep their places (92.9% with them). Its setup margin at SS is +3.0 ps and its ``dma_clk`` skew
   53.7 ps against 55 ps in the project's final report and own check, with
   the raised capacitance; its hold at FF is +7.2 ps there, and +10.0 ps in
   the whole sign-off run kite_dma_eco (setup +3.0 ps). Flat timing at

@@ -94,5 +94,5 @@ against the stitcher's own log lines (FLW-0966).
 Not run
 -------
 
-- ``flow/scripts/eco_vt.tcl`` has no wire check to test (README, open
-  items).
+- ``flow/scripts/eco_vt.tcl`` has no wire check to test (Kite-DMA README, section
+  Closed and open).

@@ -185,7 +185,13 @@ passed; not applicable: antenna, rebuilt, levels, faults, record". It wrote
 ``signoff``'s resized count (15,027) is its own comparison with the frozen
 database; the ECO's logs give 15,009 kit swaps, 2 threshold-voltage
 resizes by the repair step ("RSZ-0051 Resized 2 instances: ... 2 VT") and
-16 setup swaps.
+16 setup swaps. Its count of nets routed again (95,819) is below the
+144,336 nets whose wires were destroyed and routed again (89,496 by the
+ECO step, its log line "eco: 15079 changed cells, 118742 nets to route
+(89470 beside them), 89496 wires destroyed", and 54,840 by
+``eco_route.tcl``, section 3); ``signoff``'s documentation does not define the count, and
+which nets it leaves out (perhaps those whose new wires equal the old) was
+not traced.
 
 Against the frozen block's run skew7 (b57279d): setup 17.4 to 3.0 ps,
 hold at FF 9.0 to 10.0 ps, worst drop 1.58% to 1.61%, power 177.7 to 179.3

@@ -66,7 +66,9 @@ blocks at 626a1eb and passed.
 The table gives each target of the specification against the measured
 result of the frozen block and of the kit-update ECO block, with the commit
 and run that produced it. Figures that rest on the kit's typical-only SRAM
-views are estimates. "Whole run" is the `signoff` run named above for each
+views are estimates. Power and drop are `signoff`'s, which adds the
+specification's analysis figures of the SRAM macros (32 mW in all) to their
+instance power (integration notes, section 5). "Whole run" is the `signoff` run named above for each
 block (`skew7` at b57279d, `kite_dma_eco` at 21476d9), both recorded in
 `runs/signoff.csv`; "own checks" is `make checks` on `base_skew` (b57279d)
 and `make checks-eco` on `eco_setup` (f89591d). The ECO block is timed and
@@ -102,7 +104,8 @@ extracted with the kit update's raised M2 to M5 capacitance.
 
 The RTL is frozen at commit f62f485 (block specification, section 13):
 160,698 cells in synthesis, TRACKER_ENTRIES = 32, a die of 342.18 x 172.26 um
-(58,944 um2) and a core of 340.02 x 170.1 um (57,837 um2) at 50% starting
+(58,944 um2) and a core of 339.98 x 170.1 um (57,831 um2, `signoff`'s
+figure; the block specification gives 340.02 um, one site more) at 50% starting
 utilization. A later change to `rtl/` needs a reason from a report, a review
 item or a failing test, written in its commit message.
 
