@@ -54,12 +54,10 @@ f89591d had stopped on a full disk during its routing check, after 27
 groups, and gave no verdict (`runs/eco_kit_skew7.rst`, section 7).
 
 `signoff/pending` is empty: no check failed on either block. Every own check
-passes on both blocks: `make checks` on `base_skew` (b57279d), and on
-`eco_setup` the layout checks that `make checks-eco` runs (`make -f
-checks/layout.mk checks-layout RESULTS=build/flow/results/asap7/kite_dma/eco_setup
-WORK=build/checks_layout_eco REPORTS=build/checks_eco`, at f89591d). The
-scan check with its new order and length comparison was run again on both
-blocks at 626a1eb and passed.
+passes on both blocks: `make checks` on `base_skew` and `make checks-eco` on
+`eco_setup`, both run at commit 39c365a (2026-12-24, 3 and 11 minutes with
+the builds kept; reports in `build/checks` and `build/checks_eco`), the
+scan check with its order and length comparison among them.
 
 ## Targets and results
 
@@ -70,8 +68,8 @@ views are estimates. Power and drop are `signoff`'s, which adds the
 specification's analysis figures of the SRAM macros (32 mW in all) to their
 instance power (integration notes, section 5). "Whole run" is the `signoff` run named above for each
 block (`skew7` at b57279d, `kite_dma_eco` at 21476d9), both recorded in
-`runs/signoff.csv`; "own checks" is `make checks` on `base_skew` (b57279d)
-and `make checks-eco` on `eco_setup` (f89591d). The ECO block is timed and
+`runs/signoff.csv`; "own checks" is `make checks` on `base_skew` and `make
+checks-eco` on `eco_setup`, both at 39c365a. The ECO block is timed and
 extracted with the kit update's raised M2 to M5 capacitance.
 
 | Target | Specification | Frozen block (`base_skew`) | Kit-update ECO (`eco_setup`) | Source |
