@@ -150,8 +150,11 @@ project's final images, reduced to 1,400 pixels wide with ImageMagick.
 7. Sign-off runs
 ================
 
-The sign-off of the ECO block is the third whole run below, which gave
-SIGNOFF PASS; the two runs before it are kept for their record.
+The sign-off of the ECO block is the first whole run below, which gave
+SIGNOFF PASS; the two runs before it are kept for their record. A run with
+the release bars at commit 39c365a (``--release --out
+build/signoff/release_eco``) then gave SIGNOFF PASS with the same figures,
+its record group finding all 20 items as recorded (runs/runs.rst).
 
 Whole run with ``--record`` (SIGNOFF PASS)
 ------------------------------------------

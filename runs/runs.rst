@@ -79,3 +79,22 @@ hands off (runs/signoff.csv holds their figures):
 
 Setup and hold here are ``signoff``'s worst figures over its corners in ps
 (setup at SS, hold at FF), and drop its worst rail.
+
+Both blocks were then judged with the release bars at commit 39c365a, the
+two runs side by side at ``-j 6`` (``signoff run signoff/kite_dma.toml -j 6
+--release --out build/signoff/release_frozen`` and the same with
+``signoff/kite_dma_eco.toml`` and ``build/signoff/release_eco``):
+
+.. table:: Release runs
+
+   ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
+   Run             Block         Commit    Verdict         Setup   Hold    Drop      Power     Record group
+   ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
+   release_frozen  base_skew     39c365a   SIGNOFF PASS    +17.4   +9.0    1.58%     177.7 mW  20 of 20 passed
+   release_eco     eco_setup     39c365a   SIGNOFF PASS    +3.0    +10.0   1.61%     179.3 mW  20 of 20 passed
+   ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
+
+The frozen block's run passed 29 groups (frozen, antenna, rebuilt, levels
+and faults not applicable) and the ECO block's 30 (antenna, rebuilt, levels
+and faults not applicable); each report has ``release`` true and nothing
+open. Their routing checks ended at 5,879 and 5,669 s.

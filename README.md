@@ -20,7 +20,14 @@ whole `signoff` run `skew7`) and commit 21476d9 (ECO block, whole `signoff`
 run `kite_dma_eco`); the commits after them record these figures and add
 the scan chain order check. Both blocks are signed off: SIGNOFF PASS for
 `kite_dma` and for `kite_dma_eco`, each in one whole run with `--record`,
-and every own check passes on both (Status).
+and every own check passes on both (Status). The release runs, `signoff run
+signoff/kite_dma.toml -j 6 --release --out build/signoff/release_frozen` and
+`signoff run signoff/kite_dma_eco.toml -j 6 --release --out
+build/signoff/release_eco`, side by side at commit 39c365a (2026-12-24,
+about 100 minutes), gave SIGNOFF PASS for both with the release bars (29
+and 30 groups passed, nothing open), their record groups finding every
+main figure as recorded (20 of 20 items each), and the same setup, hold,
+drop, power and clock slew figures as the recorded runs.
 
 ## Status
 
