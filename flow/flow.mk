@@ -291,6 +291,48 @@ eco-clkslew: eco-close
 	echo "$$hash" > $(CLKSLEW_STAMP)
 
 # ------------------------------------------------------------------------------
+# Clock pin slew ECO on the closing ECO's variant, by larger clock gates
+# ------------------------------------------------------------------------------
+
+# The clock gates that drive the slowest register clock pins of
+# FLOW_VARIANT_eco take a larger size of their flavour
+# (flow/scripts/eco_clkgate.tcl); they are legalized with every other cell
+# locked, and every signal net is routed again from its global route, as in
+# eco-close (keeping the other wires stopped on DRT-1231). The result is FLOW_VARIANT_eco_gate, with
+# ORFS's final report, extraction and GDS; it reruns only when the content
+# of its inputs changed.
+CLKGATE_VARIANT     = $(CLOSE_VARIANT)_gate
+CLKGATE_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(CLKGATE_VARIANT)
+CLKGATE_STAMP       = $(CLKGATE_RESULTS)/eco_clkgate.stamp
+KITE_CLKGATE_SLEW   ?= 75
+KITE_CLKGATE_TARGET ?= 70
+CLKGATE_INPUTS_HASH = { cat $(CLOSE_RESULTS)/6_1_fill.odb $(CLOSE_RESULTS)/6_1_fill.sdc; \
+                      $(SPEF_CONTENT) $(CLOSE_RESULTS)/6_final.spef; \
+                      cat $(KITE_ROOT)/flow/scripts/eco_clkgate.tcl $(KITE_ROOT)/flow/scripts/skew_balance.tcl \
+                      $(KITE_ROOT)/eco/eco_common.tcl $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl \
+                      $(KITE_ROOT)/flow/scripts/drt_retry.tcl; } | sha1sum | cut -c1-40; \
+                      echo slew=$(KITE_CLKGATE_SLEW) target=$(KITE_CLKGATE_TARGET) setup=$(KITE_CLOSE_SETUP)
+
+.PHONY: eco-clkgate
+eco-clkgate: eco-close
+	@mkdir -p $(CLKGATE_RESULTS)
+	@hash="$$($(CLKGATE_INPUTS_HASH))"; \
+	if [ -f $(CLKGATE_STAMP) ] && [ -f $(CLKGATE_RESULTS)/6_final.gds ] && \
+	   [ "$$hash" = "$$(cat $(CLKGATE_STAMP))" ]; then \
+	  echo "eco-clkgate: inputs unchanged, $(CLKGATE_VARIANT) kept"; exit 0; fi; \
+	rm -f $(CLKGATE_STAMP) $(CLKGATE_RESULTS)/5_* $(CLKGATE_RESULTS)/6_*; \
+	cp $(CLOSE_RESULTS)/6_1_fill.odb $(CLKGATE_RESULTS)/5_route.odb && \
+	cp $(CLOSE_RESULTS)/6_1_fill.sdc $(CLKGATE_RESULTS)/5_route.sdc && \
+	$(ORFS) FLOW_VARIANT=$(CLKGATE_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_clkgate.tcl \
+	    RUN_LOG_NAME_STEM=5_9_eco_clkgate KITE_BASE_RESULTS=$(CLOSE_RESULTS) KITE_ROOT=$(KITE_ROOT) \
+	    KITE_CLKGATE_SLEW=$(KITE_CLKGATE_SLEW) KITE_CLKGATE_TARGET=$(KITE_CLKGATE_TARGET) \
+	    KITE_SETUP_MARGIN=$(KITE_CLOSE_SETUP) && \
+	[ -f $(CLKGATE_RESULTS)/6_1_fill.odb ] && \
+	$(ORFS) FLOW_VARIANT=$(CLKGATE_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(CLKGATE_VARIANT) && \
+	echo "$$hash" > $(CLKGATE_STAMP)
+
+# ------------------------------------------------------------------------------
 # Clock skew ECO on the slew variant by threshold-voltage swaps
 # ------------------------------------------------------------------------------
 
@@ -350,6 +392,32 @@ probe-skew-wires:
 	if grep -q 'lost its wires' $(PROBE_SKEW_LOG); then \
 	  echo "probe-skew-wires: pass, the wire check stopped eco_skew.tcl"; \
 	else echo "probe-skew-wires: FAIL, eco_skew.tcl stopped for another reason"; exit 1; fi
+
+# The placement check of eco_clkgate.tcl, seen to fail: a probe moves one
+# cell that is not a clock gate after legalization
+# (flow/probes/eco_clkgate_moved.tcl); the stage must stop on it before
+# routing and write nothing.
+PROBE_GATE_VARIANT = $(CLOSE_VARIANT)_probe_gate
+PROBE_GATE_RESULTS = $(KITE_WORK)/results/asap7/kite_dma/$(PROBE_GATE_VARIANT)
+PROBE_GATE_LOG     = $(KITE_WORK)/logs/asap7/kite_dma/$(PROBE_GATE_VARIANT)/5_9_probe_gate.log
+
+.PHONY: probe-clkgate-moved
+probe-clkgate-moved:
+	@[ -f $(CLOSE_RESULTS)/6_1_fill.odb ] || { echo "probe-clkgate-moved: no $(CLOSE_RESULTS)/6_1_fill.odb"; exit 1; }
+	rm -rf $(PROBE_GATE_RESULTS) && mkdir -p $(PROBE_GATE_RESULTS)
+	cp $(CLOSE_RESULTS)/6_1_fill.odb $(PROBE_GATE_RESULTS)/5_route.odb
+	cp $(CLOSE_RESULTS)/6_1_fill.sdc $(PROBE_GATE_RESULTS)/5_route.sdc
+	@if $(ORFS) FLOW_VARIANT=$(PROBE_GATE_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/probes/eco_clkgate_moved.tcl \
+	    RUN_LOG_NAME_STEM=5_9_probe_gate KITE_BASE_RESULTS=$(CLOSE_RESULTS) KITE_ROOT=$(KITE_ROOT) \
+	    KITE_CLKGATE_SLEW=$(KITE_CLKGATE_SLEW) KITE_CLKGATE_TARGET=$(KITE_CLKGATE_TARGET) \
+	    KITE_SETUP_MARGIN=$(KITE_CLOSE_SETUP) > /dev/null 2>&1; then \
+	  echo "probe-clkgate-moved: FAIL, eco_clkgate.tcl passed with a cell moved"; exit 1; fi; \
+	if [ -f $(PROBE_GATE_RESULTS)/5_4_eco_grt.odb ] || [ -f $(PROBE_GATE_RESULTS)/6_1_fill.odb ]; then \
+	  echo "probe-clkgate-moved: FAIL, eco_clkgate.tcl wrote a database"; exit 1; fi; \
+	grep -E '^probe:|cells other than the resized gates' $(PROBE_GATE_LOG) | cut -c1-300; \
+	if grep -q 'cells other than the resized gates changed' $(PROBE_GATE_LOG); then \
+	  echo "probe-clkgate-moved: pass, the placement check stopped eco_clkgate.tcl"; \
+	else echo "probe-clkgate-moved: FAIL, eco_clkgate.tcl stopped for another reason"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner

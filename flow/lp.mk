@@ -80,18 +80,19 @@ ci-checks-lp:
 # ------------------------------------------------------------------------------
 
 LP_RESULTS = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp
-LP_FINAL   = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp_eco
+LP_FINAL   = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp_eco_gate
+LP_CLOSE   = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp_eco
 LP_LOGS    = $(KITE_ROOT)/build/flow/logs/asap7/kite_dma/lp
 LP_STAGES  = 1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 LP_REPORTS = $(KITE_ROOT)/build/checks_lp
 
 .PHONY: views-lp checks-lp
 
-views-lp: eco-lp
-	$(LP_MAKE) views VIEW_VARIANT=lp_eco
+views-lp: eco-gate-lp
+	$(LP_MAKE) views VIEW_VARIANT=lp_eco_gate
 
 # Scan shift, layout targets and floorplan of the routed block after its
-# closing ECO (lp_eco), with the chains checked against the clock-tree stage
+# closing ECO and its clock gate ECO (lp_eco_gate), with the chains checked against the clock-tree stage
 # that restitched them; then no banned cell at any stage, the ECO's included,
 # and the gates on scan_en
 checks-lp:
@@ -100,7 +101,7 @@ checks-lp:
 	KITE_UTILIZATION_MIN=0 $(MAKE) --no-print-directory -f $(KITE_ROOT)/checks/layout.mk checks-layout RESULTS=$(LP_FINAL) \
 	  WORK=$(KITE_ROOT)/build/checks_layout_lp REPORTS=$(LP_REPORTS) \
 	  STITCHED_ODB=$(LP_RESULTS)/4_1_cts.odb STITCH_LOG=$(LP_LOGS)/4_1_cts.log || status=1; \
-	for stage in $(addprefix $(LP_RESULTS)/,$(LP_STAGES)) $(LP_FINAL)/6_final.odb; do \
+	for stage in $(addprefix $(LP_RESULTS)/,$(LP_STAGES)) $(LP_CLOSE)/6_final.odb $(LP_FINAL)/6_final.odb; do \
 	  KITE_STAGE=$$stage KIT_DONT_USE=$(KIT_DIR)/dont_use.txt \
 	    openroad -no_init -exit $(KITE_ROOT)/scripts/checks/banned_cells.tcl 2>&1 | grep '^banned_cells'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
@@ -120,7 +121,7 @@ checks-lp:
 # Slew with both test inputs free and setup by threshold-voltage swaps and
 # sizing, on lp's routed database with its extraction by the generated rules,
 # in the variant lp_eco (flow/scripts/eco_close.tcl); signoff/kite_dma_lp.toml
-# judges lp_eco.
+# judges the clock gate ECO on it, lp_eco_gate (below).
 .PHONY: eco-lp
 eco-lp: kit
 	$(LP_MAKE) eco-close
@@ -137,3 +138,10 @@ LP_CLKSLEW_PINS = u_tx_path/u_tracker/entry_request?14?*/CLK
 .PHONY: eco-clk-lp
 eco-clk-lp: kit
 	$(LP_MAKE) eco-clkslew KITE_CLKSLEW_PINS='$(LP_CLKSLEW_PINS)'
+
+# Third attempt at that pin: the clock gates that drive register clock pins
+# of 75 ps or more at SS take a larger size, and every signal net is routed
+# again (flow/scripts/eco_clkgate.tcl), in the variant lp_eco_gate
+.PHONY: eco-gate-lp
+eco-gate-lp: kit
+	$(LP_MAKE) eco-clkgate

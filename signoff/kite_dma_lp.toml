@@ -10,10 +10,12 @@ patience = 4
 # in the flow variant lp (make -f flow/lp.mk), from the same RTL as release
 # 1.0, with clock gates inserted at synthesis. The layout judged is lp after
 # its closing slew and setup ECO on the routed database (variant lp_eco,
-# make -f flow/lp.mk eco-lp).
+# make -f flow/lp.mk eco-lp) and its clock gate ECO, three gates of the
+# slowest register clock pins taken one size up (variant lp_eco_gate,
+# make -f flow/lp.mk eco-gate-lp).
 [vars]
 variant = "lp"
-final   = "lp_eco"
+final   = "lp_eco_gate"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"
