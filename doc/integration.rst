@@ -215,19 +215,22 @@ during test. Every scan port has a buffer of its own beside the pin.
 8. Release 1.1: the clock-gated block
 =====================================
 
-Release 1.1 hands off a third database, variant ``lp_eco``: the same RTL,
-outline, pins, pin order, modes and port budgets as release 1.0, built
-from synthesis on the updated kit with clock gates on the register banks
-(block specification, section 14) in the variant ``lp``, then closed by
-one ECO round on the routed database (9 buffers, 6 threshold-voltage
-swaps, every signal net routed again; ``runs/lp_eco1.rst``). Its views are
-in ``build/views/lp_eco`` (``make views-lp``), written as in section 1,
+Release 1.1 hands off a third database, variant ``lp_eco_gate``: the same
+RTL, outline, pins, pin order, modes and port budgets as release 1.0,
+built from synthesis on the updated kit with clock gates on the register
+banks (block specification, section 14) in the variant ``lp``, then closed
+by one ECO round on the routed database (variant ``lp_eco``: 9 buffers, 6
+threshold-voltage swaps, every signal net routed again) and by a clock
+gate ECO on that (three gates one size up, every signal net routed again;
+``runs/lp_eco1.rst``, section 8). Its views are in
+``build/views/lp_eco_gate`` (``make views-lp``), written as in section 1,
 one OpenROAD run a corner. What changes for the chip is listed below;
 everything not listed is as in sections 1 to 7.
 
 - Clock gates. 530 enable groups of 8 flops or more are gated by the kit's
-  integrated clock-gating cell, cloned into 3,328 ICGx3_ASAP7_75t_L, each
-  placed among the at most 12 flops that it clocks. The gates sit inside
+  integrated clock-gating cell, cloned into 3,328 gates, each placed among
+  the at most 12 flops that it clocks: 3,325 ICGx3_ASAP7_75t_L and 3
+  ICGx4_ASAP7_75t_L, whose leaves had the slowest clock slew. The gates sit inside
   the block's tree; the chip sees only the clock ports, and the insertion
   delay and skew of section 2 apply to gated and free registers alike.
   No gate is on a synchronizer, a reset stage, a pass-through stage or a
@@ -241,19 +244,21 @@ everything not listed is as in sections 1 to 7.
 - Kit update. No banned cell is used at any stage, and the block is timed
   and extracted with the raised M2 to M5 capacitance; the chip needs no
   kit-update ECO for this block. The view SPEF and the Liberty views of
-  ``lp_eco`` are extracted with the generated rules of the kit update; the
+  ``lp_eco_gate`` are extracted with the generated rules of the kit update; the
   final report and views of the first build (``lp``) had read the stock
   rules, about 10% less capacitance on M2 to M5, and should not be used.
-- Power and drop. In ``signoff``'s workload run the block draws 112.3 mW
-  of instance power at TT, 144.3 mW with the 32 mW of SRAM analysis
-  figures, against 179.3 mW of the release 1.0 ECO block (the sequential
-  group 37.2 to 18.4 mW, the clock tree 21.5 to 16.1 mW plus 2.5 mW in the
-  gates; block specification, section 14.5). With the bump plan of section
-  5, the static drop is 1.59% (11.2 mV) on VSS and 1.30% on VDD, against
+- Power and drop. In ``signoff``'s workload run the block draws 144.3 mW
+  with the 32 mW of SRAM analysis figures (whole run of ``lp_eco_gate``:
+  clock 20.3 mW, sequential 18.4, combinational 20.7, macros 84.9,
+  leakage 2.0 within these), against 179.3 mW of the release 1.0 ECO block
+  (the sequential group 37.2 to 18.4 mW; block specification, section
+  14.5). With the bump plan of section 5, the static drop is 1.59% (11.1
+  mV) on VSS and 1.30% on VDD, against
   1.61% of release 1.0's ECO block, within the block's 2% share of the 3%
   limit.
-- Timing margins. Inside the block, hold is +3.3 ps at FF in ``signoff``
-  (release 1.0's ECO block: +10.0 ps) and setup +33.5 ps at SS (+3.0 ps).
+- Timing margins. Inside the block, hold is +4.7 ps at FF in ``signoff``
+  (release 1.0's ECO block: +10.0 ps) and setup +29.2 ps at SS (+3.0 ps);
+  clock slew is at most 51.3 ps at TT.
   A top that times the block flat, rather than through its views, has
   less hold room inside the block than with release 1.0.
 - Grid. The M7 straps stand 4.8 um apart on each rail instead of 2.4 um;

@@ -1008,3 +1008,10 @@ The closing ECO of the block (variant ``lp_eco``, ``runs/lp_eco1.rst``:
 9 buffers and 6 threshold-voltage swaps) left the instance power at
 112.3 mW in its whole sign-off run, summed from its instance table at TT,
 and ``power_mw`` at 144.3 mW.
+
+The clock gate ECO on it (variant ``lp_eco_gate``, ``runs/lp_eco1.rst``,
+section 8: three gates from ICGx3 to ICGx4 and every signal net routed
+again) left ``power_mw`` at 144.3 mW in its whole sign-off run at commit
+1ecbc5c, whose group figures read clock 20.3 mW (tree and gates),
+sequential 18.4 mW, combinational 20.7 mW and macros 84.9 mW with the 32
+mW of analysis figures, leakage 2.0 mW within them.

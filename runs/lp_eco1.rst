@@ -232,4 +232,126 @@ loads (at most 12 flops a gate), not by the edge at its input. What remains: kee
 wires of ``lp`` in the ECO's route (the clocks check passed on ``lp``), or
 a larger gate (ICGx4 or ICGx5, another footprint) legalized and routed by
 ECO; neither fits in the session that found the miss, and the row of
-``tb/pending`` stays with its second attempt.
+``tb/pending`` stays with its second attempt. Section 8 has the third attempt.
+
+8. Clock gate ECO (lp_eco_gate)
+===============================
+
+Third attempt at the clock slew row. The probe
+``flow/probes/clock_gate_size.tcl`` (read only; ORFS ``run`` on copies of
+``lp_eco`` and of ``lp`` with their ``6_final.spef``, slow and fast corners)
+ranked the register clock pins by their slew at SS and tried larger sizes
+of each clock gate that drives the slowest of them, in the same wires:
+
+.. table:: Slowest leaves at SS, and the gate sizes tried (``probe_gate.log``)
+
+   ================================  =========  ========  ==========  ========  ========
+   Gate (ICGx3_ASAP7_75t_L)          Loads      ``lp``    ``lp_eco``  ICGx4     ICGx5
+   ================================  =========  ========  ==========  ========  ========
+   ``u_tx_path/u_tracker/_12047_``   12         80.9 ps   82.0 ps     67.3 ps   59.7 ps
+   ``u_rx_mover/u_retire/_22352__5`` 8          78.4 ps   78.3 ps     61.2 ps   52.2 ps
+   ``u_rx_mover/u_retire/_22356__9`` 8          77.1 ps   77.8 ps     62.5 ps   54.5 ps
+   ================================  =========  ========  ==========  ========  ========
+
+(the ``lp`` column is the gate's leaf in ``lp``'s wires; the size columns are
+on ``lp_eco``). The 60.017 ps that sign-off read at TT is 82.0 ps here at SS,
+a ratio of 0.73. Before the closing ECO the same leaf lay at 80.9 ps, so
+keeping ``lp``'s clock wires would have left about 59.2 ps at TT, under a
+picosecond from the limit; a larger gate takes the leaf's slew down by a
+fifth. Setup (+33.5 ps), hold (+5.4 ps) and the late spreads (55.2 and 45.9
+ps) did not move with any size.
+
+``flow/scripts/eco_clkgate.tcl`` (``make -f flow/lp.mk eco-gate-lp``,
+variant ``lp_eco_gate``, 12 threads) takes every clock gate that drives a
+register clock pin of 75 ps or more at SS (28 pins, these three gates) to
+the next size whose leaf lies at 70 ps or less, keeping setup at least +20
+ps, hold met and both spreads inside their limits: all three became
+ICGx4_ASAP7_75t_L. With every other cell locked, legalization moved two of
+them (0.054 and 4.266 um); no other cell was added, resized or moved, which
+the stage checks. Its check was seen to fail: ``make -f flow/flow.mk
+probe-clkgate-moved`` (``flow/probes/eco_clkgate_moved.tcl``) moves one
+other cell a row up after legalization, and the stage stopped with "cells
+other than the resized gates changed" and wrote no database.
+
+The stage's first run kept every other wire, the clock nets' too, and took
+only the gates' nets and the 112 signal nets beside them (124 wires). Six
+minutes into the router's first pass, at 47 GB with 15 GB in swap, it
+logged DRT-1231 on ``u_xlate/u_walk/waiter_page_q[641]``'s SE pin, a net
+that had kept its wires, as the three rounds of section 4 had; the run was
+stopped there. The stage now routes every signal net again from its
+global route (134,297 nets), as ``eco-close`` does: 48,883, 6,808, 4,718,
+103, 1, 1 and 0 violations, in 81.2 minutes at a peak of 47.8 GB with up to 24
+GB in swap (16 minutes longer than section 4's route), no antenna
+violation. The stage, with ORFS's final report and GDS and the
+project's final report and images, took 1 h 49 min.
+
+Final report of ``lp_eco_gate`` (``6_kite_final_report.log``)::
+
+   clock      check      wns_ps       tns_ps  endpoints
+   dma_clk    setup        29.2          0.0      60787
+   dma_clk    hold          5.3          0.0      60739
+   link_clk   setup       159.6          0.0       2906
+   link_clk   hold          9.3          0.0       2902
+   apb_clk    setup       942.6          0.0        239
+   apb_clk    hold         17.2          0.0        202
+
+Design area 28,209 um2 (49%).
+
+.. figure:: images/lp_eco_gate_layout.png
+
+   Routed layout of ``lp_eco_gate``.
+
+.. figure:: images/lp_eco_gate_congestion.png
+
+   Routing congestion of ``lp_eco_gate``.
+
+.. figure:: images/lp_eco_gate_ir_drop.png
+
+   Static IR drop of ``lp_eco_gate``, ORFS's final image with ORFS's own
+   sources.
+
+.. figure:: images/lp_eco_gate_worst_path.png
+
+   Worst setup path of ``lp_eco_gate``.
+
+9. Whole sign-off run of lp_eco_gate
+====================================
+
+``signoff run signoff/kite_dma_lp.toml -j 12 --record --out
+build/signoff/kite_dma_lp`` at commit 1ecbc5c, with ``tb/pending`` empty
+(96 minutes, beside ``make views-lp``, ``make -f flow/lp.mk checks-lp``,
+the probe of section 8 and a CI run in a clean clone), gave SIGNOFF PASS
+for ``kite_dma_lp``: 28 groups passed; frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge. Its 18 figures replaced those of
+the run of section 6 in ``runs/signoff.csv``.
+
+- clocks 22 of 22: clock slew at TT 51.28 ps (at most 60) on the same pin
+  as in section 6, ``u_tx_path/u_tracker/entry_request[14]$_DFFE_PP_/CLK``,
+  now behind an ICGx4; 0 of 29,063 pins over. Clock skew 49.6 ps and port
+  skew 21.7 ps by its figures.
+- slack 45 of 45: setup +29.2 ps at SS (``setup_slack_ns`` 0.02924), hold
+  +4.7 ps at FF (0.004665), +11.5 ps at TT and +17.6 ps at SS.
+- goals 8 of 8: power 144.3 mW (at most 150), setup +29.2 ps (at least
+  +10), 230.0 and 230.4 Gb/s, one lookup a cycle, a pass-through latency
+  of 2 cycles, die area 58,944 um2.
+- power 5 of 5 (annotated 100% of 479,157 pins; clock 20.3 mW, sequential
+  18.4, combinational 20.7, macros 84.9, leakage 2.0 within them), ir
+  (1.59%, 11.1 mV on VSS; 1.30%, 9.09 mV on VDD), electrical 13 of 13,
+  routing 6 of 6, drc, lvs, gatesim 22 of 22, bench, equiv, crossings and
+  the rest passed.
+
+The own checks on ``lp_eco_gate`` (``make -f flow/lp.mk checks-lp`` at
+commit 1ecbc5c) passed: 19 chains shift intact with their order and
+length, utilization 48.8%, SLVT 13.0% (17,229 of 132,515), skew 49.6 ps
+(``dma_clk``), 40.6 ps (``link_clk``) and 3.6 ps (``apb_clk``) at SS,
+insertion 424.2, 388.6 and 88.4 ps, the floorplan check, no banned cell in
+the six stages of ``lp``, in ``lp_eco`` or in ``lp_eco_gate``, and 3,328
+gates with their test enable on ``scan_en``. ``make views-lp`` wrote the
+views of ``lp_eco_gate`` to ``build/views/lp_eco_gate``. CI (``.ci/run``
+in a clean clone of commit 1ecbc5c with an empty HOME) passed 8 of 8
+steps in 19.8 minutes beside the sign-off run.
+
+Against ``lp_eco``, the full route moved setup at SS from +33.5 to +29.2
+ps and hold at FF from +3.3 to +4.7 ps; the three larger gates add 0.04
+um2 of cell area (one 0.054 um site each), within the rounding of the
+reported 28,209 um2.

@@ -38,36 +38,46 @@ capacitance in the layer RC, and the generated extraction rules for the
 final report, the views and `signoff`), with clock gates inserted at
 synthesis on the enable groups of 8 flops or more (block specification,
 section 14). It is built in the variant `lp` (`runs/lp_build1.rst`,
-`runs/lp_build2.rst`) and closed by one ECO round on the routed database,
-variant `lp_eco` (`runs/lp_eco1.rst`), which is the block handed off. Its
-sign-off configuration is `signoff/kite_dma_lp.toml` (block
-`kite_dma_lp`), and `make signoff-lp` builds it from synthesis through the
-ECO, its views, its whole `signoff` run and its own checks, without the
-release 1.0 chain. Release 1.0 is unchanged and `make signoff` still builds
-it.
+`runs/lp_build2.rst`), closed by one ECO round on the routed database,
+variant `lp_eco` (`runs/lp_eco1.rst`), and then by a clock gate ECO on
+that, variant `lp_eco_gate` (`runs/lp_eco1.rst`, section 8), which is the
+block handed off. Its sign-off configuration is `signoff/kite_dma_lp.toml`
+(block `kite_dma_lp`), and `make signoff-lp` builds it from synthesis
+through both ECOs, its views, its whole `signoff` run and its own checks,
+without the release 1.0 chain. Release 1.0 is unchanged and `make signoff`
+still builds it.
 
-Status: not signed off, by 0.017 ps of clock slew. The whole `signoff`
-run on `lp_eco` (`signoff run signoff/kite_dma_lp.toml -j 12 --record
---out build/signoff/kite_dma_lp`, at commit 5f9215d, 75 minutes) gave
-SIGNOFF FAIL for `kite_dma_lp`: 27 groups passed, among them slack (setup
-+33.5 ps at SS, hold +3.3 ps at FF), electrical, goals (power 144.3 mW,
-setup +33.5 ps), ir, routing, drc, lvs, gatesim and bench; clocks failed
-on one of 29,063 register clock pins, whose slew at TT is 60.017 ps
-against at most 60 ps (`u_tx_path/u_tracker/entry_request[14]`), after
-the ECO's route had routed the clock nets again. That is the one row of
-`tb/pending`, with two attempts: the ECO itself, and a leaf-buffer swap
-(`flow/scripts/eco_clkslew.tcl`, `make -f flow/lp.mk eco-clk-lp`) that
-found the pin's leaf driven by a clock gate, which has no allowed faster
-flavour, and whose input buffer in SLVT left the slew unchanged
-(`runs/lp_eco1.rst`, section 7). The run's figures
-replaced those of the first run of `lp` in `runs/signoff.csv`. Every own
-check passes on `lp_eco` (`make -f flow/lp.mk checks-lp` at commit
-5f9215d: scan shift of 19 chains through the gated clocks with order and
-length, utilization, SLVT share, skew, insertion, floorplan, no banned
-cell at any stage, every gate on `scan_en`). The block has 3,328 clock
-gates (530 enable groups cloned to their leaf clusters) over 20,479 of
-the 29,027 scan flops, and its clock leaves are balanced by branch with
-328 delay buffers instead of 1,801.
+Status: signed off. The whole `signoff` run on `lp_eco_gate` (`signoff
+run signoff/kite_dma_lp.toml -j 12 --record --out
+build/signoff/kite_dma_lp`, at commit 1ecbc5c, 96 minutes beside the
+views, the own checks and a CI run) gave SIGNOFF PASS for `kite_dma_lp`:
+28 groups passed, among them slack (45 of 45: setup +29.2 ps at SS, hold
++4.7 ps at FF), clocks (22 of 22: clock slew 51.3 ps at TT against at most
+60), electrical, goals (8 of 8: power 144.3 mW against at most 150, setup
++29.2 ps against at least +10), ir (1.59% on VSS), routing, drc, lvs,
+gatesim and bench; frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge. Its 18 figures replaced those of the run on `lp_eco` in
+`runs/signoff.csv`, and `tb/pending` is empty. Every own check passes on
+`lp_eco_gate` (`make -f flow/lp.mk checks-lp` at commit 1ecbc5c: scan
+shift of 19 chains through the gated clocks with order and length,
+utilization, SLVT share, skew, insertion, floorplan, no banned cell at any
+stage, every gate on `scan_en`), and `make views-lp` wrote its views to
+`build/views/lp_eco_gate`. The block has 3,328 clock gates (530 enable
+groups cloned to their leaf clusters) over 20,479 of the 29,027 scan
+flops, and its clock leaves are balanced by branch with 328 delay buffers
+instead of 1,801.
+
+The run on `lp_eco` before the clock gate ECO (commit 5f9215d) had failed
+only clocks: one register clock pin at 60.017 ps of slew at TT, on a leaf
+of 12 loads driven by the clock gate `u_tx_path/u_tracker/_12047_`
+(ICGx3), after the closing ECO's route had routed the clock nets again. A
+faster flavour of the buffer at the gate's input left the leaf unchanged
+(second attempt, `make -f flow/lp.mk eco-clk-lp`); SLVT gates are banned.
+The third attempt, `flow/scripts/eco_clkgate.tcl` (`make -f flow/lp.mk
+eco-gate-lp`), took the three ICGx3 gates whose leaves lay at 75 ps or
+more at SS to ICGx4 (that leaf 82.0 to 67.3 ps at SS), legalized them with
+every other cell locked and routed every signal net again (48,883 to 0 in
+81 minutes).
 
 The first whole run, on `lp` before the ECO, had failed slack (-6.5 ps at
 SS on one endpoint), electrical (12 scan-enable pins of clock gates at up
@@ -84,27 +94,27 @@ SLVT for setup; and routed every signal net again from its global route
 (48,942 to 0 violations in 65 minutes), after three rounds that kept the
 other wires had stopped on DRT-1231.
 
-| Figure | Target | Release 1.0 ECO block (`eco_setup`) | Release 1.1 (`lp_eco`) | Source of the release 1.1 figure |
+| Figure | Target | Release 1.0 ECO block (`eco_setup`) | Release 1.1 (`lp_eco_gate`) | Source of the release 1.1 figure |
 |---|---|---|---|---|
-| Power in the workload run | at most 150 mW | 179.3 mW | 144.3 mW (112.3 mW instance power + 32 mW SRAM figures) | whole run of `lp_eco` (power, goals) |
-| Setup at SS, 5% OCV, extracted (`signoff`) | at least +10 ps | +3.0 ps | +33.5 ps | whole run of `lp_eco` (slack, goals) |
-| Hold at SS, TT and FF, extracted (`signoff`) | met | +10.0 ps | +3.3 ps (FF) | whole run of `lp_eco` (slack) |
-| Data slew (`signoff`) | at most 0.32 ns | met | met (electrical) | whole run of `lp_eco` (electrical) |
-| Static IR drop | at most 3% per rail | 1.61% | 1.59% (11.2 mV) on VSS, 1.30% on VDD | whole run of `lp_eco` (ir) |
-| Clock slew (`clocks`) | 60 ps at TT | 35.2 ps | 60.017 ps on 1 of 29,063 pins (pending) | whole run of `lp_eco` (clocks) |
-| Throughput, lookups, pass-through latency | 230.0 Gb/s, 0.998, 2 cycles | 230.0/230.4 Gb/s, 1.000, 2 | 230.0/230.4 Gb/s, 1.000, 2 | whole run of `lp_eco` (bench) |
-| Clock skew, dma_clk and link_clk | at most 55 and 50 ps | 53.7 and 47.3 ps | 49.5 and 41.5 ps | own checks on `lp_eco` |
-| Insertion delay | at most 480 ps | 414.2, 420.6, 89.1 ps | 423.7, 389.4, 88.2 ps | own checks on `lp_eco` |
-| SLVT share | at most 35% of instances | 14.4% | 13.0% (17,229 of 132,515) | own checks on `lp_eco` |
-| Utilization | reported as it results | 54.2% | 48.8% | own checks on `lp_eco` |
-| Scan chains | 19 chains intact, as stitched | 19 of 19 | 19 of 19 (29,027 flops), shifting through the gates | own checks on `lp_eco` |
-| Banned cells | none at any stage | 0 | 0 in synthesis, floorplan, placement, tree, route, final and ECO | own checks on `lp_eco` |
-| Setup and hold at SS and FF, extracted with the generated rules (project's final report) | at least +10 ps; met | +3.0 ps; +7.2 ps | +33.5 ps; +5.4 ps (`dma_clk`) | final report of `lp_eco` |
-| Cell area, utilization | 50% at the start | 31,330 um2, 54.2% | 28,209 um2, 49% | final report of `lp_eco` |
+| Power in the workload run | at most 150 mW | 179.3 mW | 144.3 mW (clock 20.3, sequential 18.4, combinational 20.7, macros 84.9 with the 32 mW SRAM figures; leakage 2.0 within them) | whole run of `lp_eco_gate` (power, goals) |
+| Setup at SS, 5% OCV, extracted (`signoff`) | at least +10 ps | +3.0 ps | +29.2 ps | whole run of `lp_eco_gate` (slack, goals) |
+| Hold at SS, TT and FF, extracted (`signoff`) | met | +10.0 ps | +4.7 ps (FF) | whole run of `lp_eco_gate` (slack) |
+| Data slew (`signoff`) | at most 0.32 ns | met | met (electrical) | whole run of `lp_eco_gate` (electrical) |
+| Static IR drop | at most 3% per rail | 1.61% | 1.59% (11.1 mV) on VSS, 1.30% on VDD | whole run of `lp_eco_gate` (ir) |
+| Clock slew (`clocks`) | 60 ps at TT | 35.2 ps | 51.3 ps | whole run of `lp_eco_gate` (clocks) |
+| Throughput, lookups, pass-through latency | 230.0 Gb/s, 0.998, 2 cycles | 230.0/230.4 Gb/s, 1.000, 2 | 230.0/230.4 Gb/s, 1.000, 2 | whole run of `lp_eco_gate` (bench) |
+| Clock skew, dma_clk and link_clk | at most 55 and 50 ps | 53.7 and 47.3 ps | 49.6 and 40.6 ps | own checks on `lp_eco_gate` |
+| Insertion delay | at most 480 ps | 414.2, 420.6, 89.1 ps | 424.2, 388.6, 88.4 ps | own checks on `lp_eco_gate` |
+| SLVT share | at most 35% of instances | 14.4% | 13.0% (17,229 of 132,515) | own checks on `lp_eco_gate` |
+| Utilization | reported as it results | 54.2% | 48.8% | own checks on `lp_eco_gate` |
+| Scan chains | 19 chains intact, as stitched | 19 of 19 | 19 of 19 (29,027 flops), shifting through the gates | own checks on `lp_eco_gate` |
+| Banned cells | none at any stage | 0 | 0 in synthesis, floorplan, placement, tree, route, final and both ECOs | own checks on `lp_eco_gate` |
+| Setup and hold at SS and FF, extracted with the generated rules (project's final report) | at least +10 ps; met | +3.0 ps; +7.2 ps | +29.2 ps; +5.3 ps (`dma_clk`) | final report of `lp_eco_gate` |
+| Cell area, utilization | 50% at the start | 31,330 um2, 54.2% | 28,209 um2, 49% | final report of `lp_eco_gate` |
 | Clock gates | enable groups of the power table | none | 3,328 (530 groups, 20,479 flops) | runs lp_build1 and lp_build2 |
 | Delay buffers on clock leaves | a few hundred | 1,801 | 328 inserted, 285 in the routed block | run lp_build2, section 3 |
 | Hold buffers inserted (tree stage + global route) | cut at cause | 10,063 + 539 | 14,244 + 1,749 (not cut) | run lp_build2, section 5 |
-| Detailed route: first pass, time, peak memory | lower | 58,864; 121 min at 8 threads; 47.8 GB | 32,322; 95.5 min at 12 threads; 46.7 GB (lp); the ECO's full route 48,942, 65 min, 47.8 GB | run lp_build2, section 6; `runs/lp_eco1.rst`, section 4 |
+| Detailed route: first pass, time, peak memory | lower | 58,864; 121 min at 8 threads; 47.8 GB | 32,322; 95.5 min at 12 threads; 46.7 GB (lp); the closing ECO's full route 48,942, 65 min, 47.8 GB; the clock gate ECO's 48,883, 81 min, 47.8 GB | run lp_build2, section 6; `runs/lp_eco1.rst`, sections 4 and 8 |
 
 ## Status
 
@@ -280,16 +290,14 @@ Closed in release 1.1:
   at SS), electrical and goals. The first
   record of the slew misses gave a wrong cause (a held `scan_en`);
   `runs/lp_build2.rst` says so where it gave it.
+- Clock slew at TT, 60.017 ps against 60 ps on one register clock pin of
+  `lp_eco`, in its third attempt: three clock gates one size up and every
+  signal net routed again (`lp_eco_gate`, 51.3 ps in its whole run). The
+  second attempt, `make -f flow/lp.mk eco-clk-lp`, still stops with "no
+  swap was kept" on `lp_eco`; it is not part of `make signoff-lp`.
 
 Open in release 1.1:
 
-- Clock slew at TT, 60.017 ps against 60 ps on one register clock pin of
-  `lp_eco` (`tb/pending`, two attempts): the leaf is driven by the clock
-  gate `u_tx_path/u_tracker/_12047_` (ICGx3, no allowed SLVT flavour), and
-  a faster buffer at the gate's input left its slew at 82.0 ps at SS. Not
-  tried: keeping `lp`'s clock wires in the ECO's route (the check passed
-  on `lp`), or a larger gate routed by ECO. `make -f flow/lp.mk
-  eco-clk-lp` stops with "no swap was kept" on this block.
 - Hold buffers are not cut: 14,244 at the tree stage and 1,749 after
   global routing, against 10,063 and 539 in release 1.0, since each clock
   gate drives its own small leaf and shift and register paths cross
@@ -304,9 +312,12 @@ Open in release 1.1:
 - The detailed router's memory did not fall (46.7 GB resident at 12
   threads in the build, 47.8 GB in the ECO's route, with swap), though
   the build's first pass found 45% fewer violations than release 1.0's.
-- The ECO's route keeps no wire: with the untouched nets' wires kept,
-  the router stopped with DRT-1231 in three rounds on `lp_eco`, so
-  `eco-close` routes every signal net again (65 minutes here).
+- The ECOs' routes keep no wire: with the untouched nets' wires kept, the
+  router stopped with DRT-1231 in three rounds on `lp_eco`, and logged it
+  again six minutes into the clock gate ECO's first run, so `eco-close`
+  and `eco-clkgate` route every signal net again (65 and 81 minutes here),
+  and the clock nets with them: the clock gate ECO moved setup at SS from
+  +33.5 to +29.2 ps and hold at FF from +3.3 to +4.7 ps in `signoff`.
 - `make signoff-lp` has not been run as one command from a clean
   checkout: its stages were run in sequence by the commands that
   `runs/lp_build2.rst` and `runs/lp_eco1.rst` name, the route, final and
@@ -346,11 +357,13 @@ when memory and swap are short.
 | `make checks` | the project's own checks: reset X-check, lookup latency, sequence update, scan shift, layout targets and the floorplan check on the routed block |
 | `make signoff` | the frozen block's views, its whole `signoff` run and the own checks, then the kit-update ECO, its acceptance, its views, its whole `signoff` run and `make checks-eco`; the two `signoff` runs compare their figures with `runs/signoff.csv` |
 | `make synth-lp`, `floorplan-lp`, `place-lp`, `cts-lp`, `route-lp`, `finish-lp` | release 1.1: the stages of the clock-gated block, variant `lp` (`flow/lp.mk`, `flow/config_lp.mk`), each rerun only when the content of its inputs changed |
-| `make eco-lp` | release 1.1: the closing ECO round on the routed `lp` (`flow/scripts/eco_close.tcl`: slew with both test inputs free, far loads split, setup by threshold-voltage swaps, every signal net routed again), variant `lp_eco`, the block handed off |
-| `make views-lp`, `make checks-lp` | release 1.1: the views of `lp_eco` into `build/views/lp_eco` (one OpenROAD run a corner), and its own checks (scan shift, layout targets, floorplan, no banned cell at any stage, gates on `scan_en`) into `build/checks_lp` |
-| `make signoff-lp` | release 1.1: the block from synthesis through the ECO and its views, then its whole `signoff` run (`signoff/kite_dma_lp.toml`, on `lp_eco`) and `make checks-lp` side by side |
+| `make eco-lp` | release 1.1: the closing ECO round on the routed `lp` (`flow/scripts/eco_close.tcl`: slew with both test inputs free, far loads split, setup by threshold-voltage swaps, every signal net routed again), variant `lp_eco`, on which `make eco-gate-lp` works |
+| `make eco-gate-lp` | release 1.1: the clock gate ECO on `lp_eco` (`flow/scripts/eco_clkgate.tcl`: the gates of the slowest register clock pins one size up, legalized with every other cell locked, every signal net routed again), variant `lp_eco_gate`, the block handed off |
+| `make views-lp`, `make checks-lp` | release 1.1: the views of `lp_eco_gate` into `build/views/lp_eco_gate` (one OpenROAD run a corner), and its own checks (scan shift, layout targets, floorplan, no banned cell at any stage, gates on `scan_en`) into `build/checks_lp` |
+| `make signoff-lp` | release 1.1: the block from synthesis through both ECOs and its views, then its whole `signoff` run (`signoff/kite_dma_lp.toml`, on `lp_eco_gate`) and `make checks-lp` side by side |
 | `make -f flow/lp.mk trial-grt TRIAL=name TRIAL_ENV="VAR=value"` | a trial of the tree stage and global route on a copy of the placed `lp` block; run it only when no stage of `lp` is running, since it dates `lp`'s results |
 | `make -f flow/flow.mk probe-skew-wires`, `make -f eco/eco.mk probe-acceptance`, `probe-setup-wires` | the fault tests of the ECO checks (`runs/check_faults.rst`) |
+| `make -f flow/flow.mk probe-clkgate-moved FLOW_VARIANT=lp KITE_CONFIG=flow/config_lp.mk` | the fault test of the clock gate ECO's placement check (`runs/lp_eco1.rst`, section 8) |
 | `make -f flow/flow.mk check-stages` | the floorplan check on the database of every stage |
 | `make cases` | regenerates the testbench inputs in `tests/cases` from the reference model |
 
