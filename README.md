@@ -47,6 +47,9 @@ through both ECOs, its views, its whole `signoff` run and its own checks,
 without the release 1.0 chain. Release 1.0 is unchanged and `make signoff`
 still builds it.
 
+Release 1.1 is the design and flow of commit 1ecbc5c, which the whole
+run below judged; the commits after it add that run's records and notes.
+
 Status: signed off. The whole `signoff` run on `lp_eco_gate` (`signoff
 run signoff/kite_dma_lp.toml -j 12 --record --out
 build/signoff/kite_dma_lp`, at commit 1ecbc5c, 96 minutes beside the
@@ -322,7 +325,11 @@ Open in release 1.1:
   checkout: its stages were run in sequence by the commands that
   `runs/lp_build2.rst` and `runs/lp_eco1.rst` name, the route, final and
   ECO stages with 12 threads where the Makefile gives 8, so a rebuild
-  with 8 threads may differ in its routed details. `make signoff` of
+  with 8 threads may differ in its routed details. The clock gate ECO
+  picks its gates by the slew at SS in the flow (75 ps or more, taken as
+  about 55 ps at TT by the ratio of 0.73 read on `lp_eco`), and the
+  routes of the clock nets may differ in such a rebuild; on `lp_eco` all 28
+  register clock pins at 75 ps or more hung on the three gates taken up. `make signoff` of
   release 1.0 was not run again in this build; its behaviour is
   unchanged, but the edits to `cts_post.tcl`, `grt_post.tcl` and
   `skew_balance.tcl` change the stamps of its tree and route stages, so a
