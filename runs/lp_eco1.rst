@@ -355,3 +355,23 @@ Against ``lp_eco``, the full route moved setup at SS from +33.5 to +29.2
 ps and hold at FF from +3.3 to +4.7 ps; the three larger gates add 0.04
 um2 of cell area (one 0.054 um site each), within the rounding of the
 reported 28,209 um2.
+
+10. Release run
+===============
+
+``signoff run signoff/kite_dma_lp.toml -j 12 --release --out
+build/signoff/release_lp`` at commit 5100f5d (95 minutes, beside a
+``make signoff-lp`` started in a clean clone) gave SIGNOFF PASS for
+``kite_dma_lp`` with the release bars: 29 groups passed, nothing open;
+its record group found every main figure as recorded in section 9 (20 of
+20 items), with the same setup (+29.2 ps), hold (+4.7 ps), power (144.3
+mW) and figures line as the recorded run.
+
+The ``make signoff-lp`` in a clean clone of commit 5100f5d, with the
+Makefile's 8 threads, reached global route before the session ended and
+was stopped there. Its stage times (``python3 scripts/flow/stage_times.py
+lp`` in the clone, beside the release run): synthesis 237 s, floorplan
+155 s, placement 1,119 s, clock tree 1,179 s. Its synthesized netlist
+equals that of ``lp`` but for the file paths in its attributes. Its saved
+stages stay in the clone's build folder, from which ``make`` resumes.
+

@@ -123,4 +123,6 @@ Whole ``signoff`` runs with ``--record`` of the clock-gated block
 
 The first failed slack, electrical and goals; the second failed only the
 clock slew at TT, 60.017 ps on one pin against 60 ps; the third passed
-with 28 groups, the clock slew at 51.3 ps.
+with 28 groups, the clock slew at 51.3 ps. The release run on
+``lp_eco_gate`` (``--release``, commit 5100f5d, not recorded) passed 29
+groups with its record group matching the third run's figures.

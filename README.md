@@ -65,7 +65,11 @@ nothing to judge. Its 18 figures replaced those of the run on `lp_eco` in
 shift of 19 chains through the gated clocks with order and length,
 utilization, SLVT share, skew, insertion, floorplan, no banned cell at any
 stage, every gate on `scan_en`), and `make views-lp` wrote its views to
-`build/views/lp_eco_gate`. The block has 3,328 clock gates (530 enable
+`build/views/lp_eco_gate`. The release run, `signoff run
+signoff/kite_dma_lp.toml -j 12 --release --out build/signoff/release_lp`
+at commit 5100f5d (95 minutes), gave SIGNOFF PASS with the release bars:
+29 groups passed, nothing open, its record group finding every main
+figure as recorded (20 of 20 items). The block has 3,328 clock gates (530 enable
 groups cloned to their leaf clusters) over 20,479 of the 29,027 scan
 flops, and its clock leaves are balanced by branch with 328 delay buffers
 instead of 1,801.
@@ -321,8 +325,12 @@ Open in release 1.1:
   and `eco-clkgate` route every signal net again (65 and 81 minutes here),
   and the clock nets with them: the clock gate ECO moved setup at SS from
   +33.5 to +29.2 ps and hold at FF from +3.3 to +4.7 ps in `signoff`.
-- `make signoff-lp` has not been run as one command from a clean
-  checkout: its stages were run in sequence by the commands that
+- `make signoff-lp` has not been run to its end from a clean checkout:
+  started in a clean clone of commit 5100f5d with 8 threads, it reached
+  global route (synthesis 237 s with the same netlist as `lp`, floorplan
+  155 s, placement 1,119 s, tree 1,179 s) and was stopped at the end of
+  the session (`runs/lp_eco1.rst`, section 10). The signed-off stages
+  were run in sequence by the commands that
   `runs/lp_build2.rst` and `runs/lp_eco1.rst` name, the route, final and
   ECO stages with 12 threads where the Makefile gives 8, so a rebuild
   with 8 threads may differ in its routed details. The clock gate ECO
