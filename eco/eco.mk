@@ -17,8 +17,9 @@ SHELL := /bin/bash
 # are made again when the script or any kit file that it reads changes.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 KIT_DIR     ?= $(KITE_ROOT)/build/kit
-KIT_FILES    = dont_use.txt setRC.tcl rcx_patterns.rules
+KIT_FILES    = dont_use.txt setRC.tcl rcx_patterns.rules clock_wire_rc.tcl
 KIT_INPUTS   = $(KITE_ROOT)/eco/kit_update.py $(PLATFORM_DIR)/setRC.tcl \
+               $(KITE_ROOT)/flow/scripts/clock_wire_rc.tcl \
                $(PLATFORM_DIR)/rcx_patterns.rules $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/*VT_*)) \
                $(sort $(wildcard $(PLATFORM_DIR)/lef/*.lef))
 

@@ -17,6 +17,7 @@ BANNED_VT      = "SLVT"                     # flavour whose sequential cells are
 MIN_INV_DRIVE  = Decimal(2)                 # inverters below this drive are banned
 CAP_FACTOR     = Decimal("1.1")
 CAP_LAYERS     = range(2, 6)                # M2 to M5
+CLOCK_FIT      = ROOT / "flow" / "scripts" / "clock_wire_rc.tcl"
 SEQUENTIAL     = ("ff", "ff_bank", "latch", "latch_bank", "clock_gating_integrated_cell")
 
 CELL_NAME = re.compile(
@@ -175,21 +176,43 @@ def cap_layer_names():
 
 
 def raise_set_rc(text):
-    # set_wire_rc -signal and -clock stay as in the kit. They are a fit over
-    # all layers, used only for placement estimates of unrouted nets. The ECO
-    # works on routed nets, which take the extraction rules or, once routed
-    # again, the per-layer values raised here. A new placement would see
-    # about 8% too little wire capacitance (83% of the routed signal wire of
-    # base_hold lies on M2 to M5), so it needs a new fit, not a guess.
-    lines, count = [], 0
+    # The M2 to M5 capacitance of set_layer_rc is raised, and so is the
+    # capacitance of both set_wire_rc fits (-signal and -clock), which give
+    # every unrouted net its estimate in placement, the tree stage's repairs
+    # and hold buffering. A fit is one figure over all layers, and most of
+    # the routed wire lies on M2 to M5 (83% of the signal wire of base_hold),
+    # so the whole fit takes the factor, a bound just above the routed mix.
+    lines, layers, fits = [], 0, 0
     for line in text.splitlines(keepends=True):
         match = re.match(r"(set_layer_rc\s+-layer\s+(\S+)\s.*-capacitance\s+)(\S+)(.*)$", line, re.S)
         if match and match.group(2) in cap_layer_names():
             line = match.group(1) + scale(match.group(3)) + match.group(4)
-            count += 1
+            layers += 1
+        match = re.match(r"(set_wire_rc\s+-(signal|clock)\s.*-capacitance\s+)(\S+)(.*)$", line, re.S)
+        if match:
+            line = match.group(1) + scale(match.group(3)) + match.group(4)
+            fits += 1
         lines.append(line)
-    if count != len(CAP_LAYERS):
-        fail(f"setRC.tcl: {count} of {len(CAP_LAYERS)} set_layer_rc capacitances found")
+    if layers != len(CAP_LAYERS):
+        fail(f"setRC.tcl: {layers} of {len(CAP_LAYERS)} set_layer_rc capacitances found")
+    if fits != 2:
+        fail(f"setRC.tcl: {fits} of 2 set_wire_rc fits (-signal, -clock) found")
+    return "".join(lines)
+
+
+def raise_clock_fit(text):
+    # The project's clock wire fit (flow/scripts/clock_wire_rc.tcl), which the
+    # tree stage uses in place of the kit's -clock fit, lies on M2 to M7 and
+    # takes the factor in the same way.
+    lines, fits = [], 0
+    for line in text.splitlines(keepends=True):
+        match = re.match(r"(set_wire_rc\s+-clock\s.*-capacitance\s+)(\S+)(.*)$", line, re.S)
+        if match:
+            line = match.group(1) + scale(match.group(2)) + match.group(3)
+            fits += 1
+        lines.append(line)
+    if fits != 1:
+        fail(f"clock_wire_rc.tcl: {fits} set_wire_rc -clock lines, not 1")
     return "".join(lines)
 
 
@@ -241,6 +264,7 @@ def main():
     (output / "dont_use.txt").write_text("".join(name + "\n" for name in banned))
 
     (output / "setRC.tcl").write_text(raise_set_rc((platform / "setRC.tcl").read_text()))
+    (output / "clock_wire_rc.tcl").write_text(raise_clock_fit(CLOCK_FIT.read_text()))
     rules, rows = raise_rules((platform / "rcx_patterns.rules").read_text())
     (output / "rcx_patterns.rules").write_text(rules)
 
@@ -249,7 +273,8 @@ def main():
     if lef_only:
         print(f"kit_update.py: {len(lef_only)} of them have a LEF view only, "
               f"and are flops by their clock pin: {' '.join(lef_only)}")
-    print(f"kit_update.py: setRC.tcl with M2 to M5 capacitance x{CAP_FACTOR}, "
+    print(f"kit_update.py: setRC.tcl with M2 to M5 and wire fit capacitance x{CAP_FACTOR}, "
+          f"clock_wire_rc.tcl x{CAP_FACTOR}, "
           f"rcx_patterns.rules with {rows} rows x{CAP_FACTOR}")
 
 

@@ -15,6 +15,7 @@ from pathlib import Path
 HERE     = Path(__file__).resolve().parent
 PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
 FACTOR   = Decimal("1.1")
+CLOCK_FIT = HERE.parent / "flow" / "scripts" / "clock_wire_rc.tcl"
 
 failures = []
 
@@ -135,6 +136,8 @@ def setrc_places(text):
         words = tokens(line)
         if words[:3] == ["set_layer_rc", " ", "-layer"] and words[4] in ("M2", "M3", "M4", "M5"):
             places.add((number, words.index("-capacitance") + 2))
+        if words[:1] == ["set_wire_rc"] and "-capacitance" in words:
+            places.add((number, words.index("-capacitance") + 2))
     return places
 
 
@@ -166,6 +169,15 @@ def corrupt(output, what):
     elif what == "setrc":
         path = output / "setRC.tcl"
         path.write_text(path.read_text().replace("-capacitance 1.76146E-01", "-capacitance 1.937606E-01"))
+    elif what == "wire_rc":
+        # The signal fit left as the kit has it
+        path = output / "setRC.tcl"
+        kit = re.search(r"set_wire_rc -signal .*", (PLATFORM / "setRC.tcl").read_text()).group(0)
+        path.write_text(re.sub(r"set_wire_rc -signal .*", kit, path.read_text()))
+    elif what == "clock_fit":
+        # The project's clock wire fit left unraised
+        path = output / "clock_wire_rc.tcl"
+        path.write_text(CLOCK_FIT.read_text())
     elif what == "rules":
         path = output / "rcx_patterns.rules"
         path.write_text(path.read_text().replace("0.0148563\n", "0.01634193\n", 1))
@@ -178,7 +190,7 @@ def corrupt(output, what):
 
 def main():
     parser = argparse.ArgumentParser(description="Own test of kit_update.py")
-    parser.add_argument("--corrupt", choices=("dont_use", "setrc", "rules"),
+    parser.add_argument("--corrupt", choices=("dont_use", "setrc", "wire_rc", "clock_fit", "rules"),
                         help="spoil one generated file before the comparison, to see the test fail")
     parser.add_argument("--keep", action="store_true", help="keep the temporary folder")
     args = parser.parse_args()
@@ -206,8 +218,16 @@ def main():
     kit = (PLATFORM / "setRC.tcl").read_text()
     new = (output / "setRC.tcl").read_text()
     places = setrc_places(kit)
-    check(len(places) == 4, f"setRC.tcl: {len(places)} capacitances of M2 to M5 in the kit")
-    check(compare(kit, new, places, "setRC.tcl") == 4, "setRC.tcl: exactly 4 numbers raised")
+    check(len(places) == 6, f"setRC.tcl: {len(places)} capacitances of M2 to M5 and of the two wire fits in the kit")
+    check(compare(kit, new, places, "setRC.tcl") == 6, "setRC.tcl: exactly 6 numbers raised")
+
+    # clock_wire_rc.tcl: the project's clock wire fit, its capacitance raised
+    base = CLOCK_FIT.read_text()
+    new = (output / "clock_wire_rc.tcl").read_text()
+    places = {(number, tokens(line).index("-capacitance") + 2)
+              for number, line in enumerate(base.splitlines()) if line.startswith("set_wire_rc -clock")}
+    check(len(places) == 1, f"clock_wire_rc.tcl: {len(places)} clock wire fit in the project's file")
+    check(compare(base, new, places, "clock_wire_rc.tcl") == 1, "clock_wire_rc.tcl: its capacitance raised")
 
     # rcx_patterns.rules
     kit = (PLATFORM / "rcx_patterns.rules").read_text()

@@ -11,6 +11,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The kit update: raised M2 to M5 capacitance for estimates and extraction
 export KITE_KIT_DIR          = $(KITE_ROOT)/build/kit
 export LAYER_PARASITICS_FILE = $(KITE_KIT_DIR)/setRC.tcl
+export KITE_CLOCK_WIRE_RC    = $(KITE_KIT_DIR)/clock_wire_rc.tcl
 export RCX_RULES             = $(KITE_KIT_DIR)/rcx_patterns.rules
 
 # ------------------------------------------------------------------------------

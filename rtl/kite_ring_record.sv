@@ -221,7 +221,9 @@ module kite_ring_record
   logic [63:0] cookie_q;
 
   assign load       = load_transmit || load_receive;
-  assign slot_index = source_receive_q ? receive_index_q : transmit_index_q[domain_q];
+  // The indices are masked with the ring's current size, since a value left
+  // from a larger size survives a resize until the index next advances.
+  assign slot_index = (source_receive_q ? receive_index_q : transmit_index_q[domain_q]) & ring_mask[ring];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -344,7 +346,7 @@ module kite_ring_record
       assert (order_count_q != 5'd0);
     end
     if (reset_n && load_transmit) begin
-      assert (transmit_index_q[domain_q] != read_index[{domain_q, 1'b0}]);
+      assert (((transmit_index_q[domain_q] ^ read_index[{domain_q, 1'b0}]) & ring_mask[ring]) != 12'd0);
     end
   end
 

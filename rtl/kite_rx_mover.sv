@@ -201,6 +201,7 @@ module kite_rx_mover
   logic [12:0] page_end;
   logic        header_abort;
   logic        header_payload;
+  logic        header_translate;
   logic        header_bad;
   logic        header_page_high;
   logic [3:0]  header_beats;
@@ -212,6 +213,9 @@ module kite_rx_mover
   assign page_end          = 13'(header_address[11:0]) + 13'(header_length);
   assign header_abort      = header_type == TYPE_ABORT;
   assign header_payload    = header_type == TYPE_DATA && header_length != 8'd0;
+  // Every DATA packet is translated with write permission, LENGTH 0 included,
+  // although one of LENGTH 0 writes nothing.
+  assign header_translate  = header_type == TYPE_DATA;
   assign header_page_high  = page_end > 13'd2048;
   assign length_sum        = 9'(header_length) + 9'd47;
   assign header_beats      = 4'(length_sum >> 5);
@@ -395,7 +399,7 @@ module kite_rx_mover
       slot_length_q[allocate_q]    <= header_length;
       slot_sequence_q[allocate_q]  <= header_sequence;
       slot_address_q[allocate_q]   <= header_address;
-      slot_lookup_q[allocate_q]    <= header_payload && !header_bad;
+      slot_lookup_q[allocate_q]    <= header_translate && !header_bad;
     end
   end
 
@@ -584,7 +588,7 @@ module kite_rx_mover
   logic                              lookup_push;
   logic                              lookup_pop;
 
-  assign lookup_push  = allocate && header_payload && !header_bad;
+  assign lookup_push  = allocate && header_translate && !header_bad;
   assign lookup_pop   = lookup_valid && lookup_ready;
   assign lookup_space = lookup_count_q != 3'(LOOKUPS);
 
@@ -680,7 +684,7 @@ module kite_rx_mover
   assign head_message    = slot_message_q[head];
   assign head_ready      = pending_q != 5'd0 && slot_decided_q[head] && slot_filled_q[head]
                            && (!head_lookup || slot_answered_q[head]);
-  assign head_write      = head_message && head_lookup && head_allowed;
+  assign head_write      = head_message && head_lookup && head_allowed && slot_length_q[head] != 8'd0;
   assign head_permission = head_message && head_lookup && !head_allowed;
   assign head_record     = head_message || slot_sequence_drop_q[head] || slot_malformed_q[head];
   assign head_release    = head_lookup && head_allowed && !head_write;

@@ -200,9 +200,13 @@ module kite_rx_sequence
   assign next_expected   = load ? decide_next_q : current_expected;
 
   // Message membership: an accepted FIRST opens, LAST or ABORT closes, and a
-  // sequence drop abandons the open message.
-  assign message   = accept && (decide_first_q || current_open);
-  assign next_open = accept ? (message && !decide_last_q) : (current_open && !drop);
+  // sequence drop, a RESTART or a malformed FIRST ends the open message
+  // without a record. A RESTART that is not FIRST joins no message.
+  logic ends_open;
+
+  assign ends_open = drop || (decide_malformed_q && decide_first_q);
+  assign message   = accept && (decide_first_q || (current_open && !decide_restart_q));
+  assign next_open = accept ? (message && !decide_last_q) : (current_open && !ends_open);
 
   // Pair update, one-hot enable from the read stage
   always_ff @(posedge clk) begin
@@ -245,7 +249,7 @@ module kite_rx_sequence
   assign result_discard  = discard;
   assign result_drop     = drop;
   assign result_malformed = decide_malformed_q;
-  assign result_matched  = decide_malformed_q && load && current_open;
+  assign result_matched  = decide_malformed_q && load && current_open && !decide_first_q;
   assign result_message  = message;
   assign result_prefetch = prefetch;
 

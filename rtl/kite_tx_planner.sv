@@ -78,7 +78,10 @@ module kite_tx_planner
   assign page_room  = 13'd4096 - {1'b0, cursor_destination_q[11:0]};
   assign room_small = page_room <= 13'd240;
   assign limit      = room_small ? page_room[7:0] : 8'd240;
-  assign fits       = cursor_remaining_q <= {8'd0, limit};
+  // The rest of a message goes in one packet only when it also covers at
+  // most eight 32-byte rows of its destination.
+  assign fits       = cursor_remaining_q <= {8'd0, limit}
+                      && (room_small || {11'd0, cursor_destination_q[4:0]} + cursor_remaining_q <= 16'd256);
   assign cut_excess = cursor_destination_q[4:0] + 5'd16;
   assign cut        = room_small ? page_room[7:0] : 8'd240 - {3'd0, cut_excess};
   assign size       = fits ? cursor_remaining_q[7:0] : cut;

@@ -20,10 +20,18 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Every scan flop takes SI, and the reset inputs bypass the synchronizers so
-# the tester controls every synchronous reset.
-set_case_analysis 1 [get_ports scan_en]
+# The reset inputs bypass the synchronizers, so the tester controls every
+# synchronous reset.
 set_case_analysis 1 [get_ports scan_mode]
+
+# scan_en is not held by case analysis. Every clock gate's test enable is
+# driven by scan_en, and OpenSTA passes no rising edge through a clock gate
+# whose test enable is held at 1, which would leave every gated flop
+# unclocked. Left free, it lets every scan flop be clocked and both inputs
+# of its scan mux, SI and D, be timed at the shift clock, a superset of the
+# shift paths. It changes only between tests, with the clocks stopped, so
+# its own paths are not timed.
+set_false_path -from [get_ports scan_en]
 
 source [file join $constraints_dir kite_dma_common.sdc]
 

@@ -2,10 +2,13 @@
 # cts_pre.tcl  Clock wire model and macro clock pins
 # ------------------------------------------------------------------------------
 
-# The routed clock wire of run place-base4 lay 37% on M2, 34% on M3 and 29%
-# on M4 to M7, so clock nets are estimated at that mix's 35 ohm/um and
-# 0.173 fF/um in place of the platform's 51 ohm/um.
-set_wire_rc -clock -resistance 0.0351 -capacitance 0.173
+# Clock wire fit: the kit's as installed (clock_wire_rc.tcl), or the raised
+# copy that the updated kit's build names in KITE_CLOCK_WIRE_RC.
+if {[info exists ::env(KITE_CLOCK_WIRE_RC)] && $::env(KITE_CLOCK_WIRE_RC) ne ""} {
+  source $::env(KITE_CLOCK_WIRE_RC)
+} else {
+  source [file join [file dirname [info script]] clock_wire_rc.tcl]
+}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins

@@ -32,7 +32,8 @@ STAGES = [
     ("place", "3_", ["config:Placement", "flow/scripts/global_place_post.tcl", "flow/scripts/scan_stitch.tcl",
                      "flow/scripts/tunnel_fence.tcl", "flow/scripts/tunnel_clear.tcl",
                      "flow/scripts/place_post.tcl"]),
-    ("cts", "4_", ["config:Clock tree", "flow/scripts/cts_pre.tcl", "flow/scripts/cts_post.tcl",
+    ("cts", "4_", ["config:Clock tree", "flow/scripts/cts_pre.tcl", "flow/scripts/clock_wire_rc.tcl",
+                   "flow/scripts/cts_post.tcl",
                    "flow/scripts/scan_restitch.tcl", "flow/scripts/port_buffers.tcl"]),
     ("route", "5_", ["config:Routing", "flow/scripts/grt_pre.tcl", "flow/scripts/grt_post.tcl",
                      "flow/scripts/skew_balance.tcl"]),
@@ -43,7 +44,8 @@ STAGES = [
 # includes flow/config.mk, the kit update's files and its own hooks.
 LP_INPUTS = {
     "synth": ["lp:Sources and libraries", "lp:Synthesis", "env:KITE_DONT_USE", "flow/scripts/synth_lp.tcl",
-              "build/kit/dont_use.txt", "build/kit/setRC.tcl", "build/kit/rcx_patterns.rules"],
+              "build/kit/dont_use.txt", "build/kit/setRC.tcl", "build/kit/rcx_patterns.rules",
+              "build/kit/clock_wire_rc.tcl"],
     "floorplan": ["lp:Floorplan", "lp:Macros, taps and power grid", "flow/scripts/clock_gate_test.tcl"],
     "place": ["lp:Placement"],
     "cts": ["lp:Clock tree", "flow/scripts/gate_clusters.tcl"],
