@@ -135,15 +135,18 @@ beat moves on a rising edge where valid and ready are both 1.
 Bytes of a last beat above ``tx_bytes`` are 0 on transmit and ignored on
 receive. On transmit, once the first beat of a packet is offered, ``tx_valid``
 stays 1 until the last beat has been taken, and offered data does not change
-while ``tx_ready`` is 0.
+while ``tx_ready`` is 0. On receive, ``rx_valid`` may be 0 between the beats of
+a packet.
 
 1.4 APB
 -------
 
 The APB port follows the AMBA APB protocol (APB3 signals) on ``apb_clk``, with
 a 12-bit byte address and 32-bit data. Accesses take wait states while the
-request crosses to ``dma_clk`` and back, typically eight to twelve
-``apb_clk`` cycles. ``apb_paddr`` bits 1 and 0 are ignored.
+request crosses to ``dma_clk`` and back. With ``dma_clk`` at 900 MHz and an
+``apb_clk`` period from 8 to 12 ns, an access takes five ``apb_clk`` cycles
+(the setup cycle and four access cycles), occasionally six. ``apb_paddr`` bits
+1 and 0 are ignored.
 
 .. table:: APB signals
 
@@ -189,8 +192,8 @@ synchronizers may release one cycle apart.
 ============
 
 Registers are 32 bits wide at word addresses. Reserved bits read 0 and
-ignore writes. All registers are reset by ``dma_rst_n``. The global registers
-are listed below.
+ignore writes. Write-only registers read 0. All registers are reset by
+``dma_rst_n``. The global registers are listed below.
 
 .. table:: Global registers
 
@@ -212,9 +215,11 @@ are listed below.
    0x03C    DROP_NOTIFY      RO      0           bits 15:0 receive records lost for want of a receive descriptor
    =======  ===============  ======  ==========  =====================================================
 
-The drop counters wrap at 2^16. WINDOW_SIZE values above 12 act as 12 and
-read back as 12. WINDOW_BASE must not be changed while a walk can be in
-flight, that is while RX_ENABLE or TX_ENABLE is 1.
+RX_ENABLE = 0 holds ``rx_ready`` at 0. The drop counters wrap at 2^16.
+WINDOW_SIZE values above 12 act as 12 and read back as 12. WINDOW_BASE and
+WINDOW_SIZE are written only while RX_ENABLE and TX_ENABLE have stayed 0 since
+``dma_rst_n``, because walks go on after both are cleared. A request made
+before an AXI_ATTRIBUTE write can leave after it with the old value.
 
 Each of the 16 rings has the registers below, at 0x100 + 0x20 * ring. Ring
 ``2d`` is the transmit ring of domain ``d`` and ring ``2d+1`` its receive
@@ -257,11 +262,15 @@ their values when ENABLE changes. The block fetches up to four descriptors of a
 ring ahead of use, in one read of at most 128 bytes that never crosses a
 128-byte boundary. A write of RING_PRODUCER is seen by the ring engine no later
 than the cycle in which the APB access completes. Rings are served
-round-robin. Only TX_ENABLE = 1 lets transmit descriptors start.
+round-robin. Only TX_ENABLE = 1 lets transmit descriptors start. A descriptor,
+LENGTH 0 included, starts when the block takes it from its ring, which can be
+ahead of the message being sent. A started descriptor is sent and completed
+whatever TX_ENABLE.
 
 A descriptor fetch that returns an error response stops fetching on that ring.
-Descriptors already fetched are still processed. Fetching resumes from the
-failed slot after software writes ENABLE to 0 and then to 1. A record write
+The descriptors of the beats before the first beat with an error response
+count as fetched and are still processed. Fetching resumes from the slot of
+that beat after software writes ENABLE to 0 and then to 1. A record write
 that returns an error response still advances RING_CONSUMER, because the ring
 has no error state. Changing RING_SIZE while descriptors of the ring are in
 flight leaves the ring undefined.
@@ -273,17 +282,17 @@ A transmit descriptor names one message. Its fields are listed below.
 
 .. table:: Transmit descriptor
 
-   =====  ========  ===================  =============================================
+   =====  ========  ===================  ===================================================================================
    Bytes  Bits      Field                Meaning
-   =====  ========  ===================  =============================================
+   =====  ========  ===================  ===================================================================================
    0-7    39:0      SOURCE_ADDRESS       fabric address, or remote address if ZERO_COPY
    0-7    50:48     SOURCE_DOMAIN        domain whose memory is read, if ZERO_COPY
-   0-7    56        ZERO_COPY            1: translate SOURCE_ADDRESS with read permission
+   0-7    56        ZERO_COPY            1: translate SOURCE_ADDRESS with key (SOURCE_DOMAIN, its page) and read permission
    8-15   39:0      DEST_ADDRESS         remote address in the destination domain
    8-15   50:48     DEST_DOMAIN          destination domain
    16-23  15:0      LENGTH               message bytes, 1 to 65535
    24-31  63:0      COOKIE               returned in the record
-   =====  ========  ===================  =============================================
+   =====  ========  ===================  ===================================================================================
 
 Other bits are ignored. The requesting domain is the owner of the ring. For a
 ZERO_COPY descriptor the source domain is SOURCE_DOMAIN, otherwise it is the
@@ -310,11 +319,13 @@ completes. Its fields are listed below.
    0-3    10:8    PEER_DOMAIN   transmit: DEST_DOMAIN; receive: the packet's source domain
    0-3    15:12   KIND          0 transmit message, 1 receive message, 2 dropped packet
    0-3    31      DONE          always 1
-   4-7    15:0    BYTE_COUNT    payload bytes sent or written
+   4-7    15:0    BYTE_COUNT    low 16 bits of the payload bytes sent or written
    8-15   39:0    ADDRESS       DEST_ADDRESS of the message, or of the dropped packet
    16-23  15:0    SEQUENCE      dropped packet: its SEQUENCE; otherwise 0
    24-31  63:0    COOKIE        COOKIE of the descriptor of this slot
    =====  ======  ============  ==========================================================
+
+Other record bits are 0.
 
 .. table:: 3.4.1 Status codes
 
@@ -345,23 +356,24 @@ The payload follows from byte 16. A packet holds at most 256 bytes, so at most
 
 .. table:: Packet header
 
-   =====  =====  ===============  ==================================================
+   =====  =====  ===============  =========================================================
    Byte   Bits   Field            Meaning
-   =====  =====  ===============  ==================================================
+   =====  =====  ===============  =========================================================
    0      7:0    TYPE             1 DATA, 2 ABORT
    1      0      FIRST            first packet of a message
    1      1      LAST             last packet of a message
    1      2      RESTART          first packet of this source and destination pair since the sender's reset
-   2      2:0    SOURCE_DOMAIN    sending domain
+   2      2:0    SOURCE_DOMAIN    sending domain, the requesting domain also for ZERO_COPY
    2      6:4    DEST_DOMAIN      receiving domain
    3      7:0    LENGTH           payload bytes, 0 to 240
    4-5    15:0   SEQUENCE         packet number of the source and destination pair
    8-12   39:0   DEST_ADDRESS     remote address of the first payload byte
-   =====  =====  ===============  ==================================================
+   =====  =====  ===============  =========================================================
 
 Other header bits are 0 on transmit and ignored on receive. A packet has
 ceil((16 + LENGTH) / 32) beats. An ABORT packet has LENGTH 0, LAST 1 and one
-beat.
+beat. FIRST is 1 when the ABORT is the first packet of its message, and
+DEST_ADDRESS is the remote address after the payload bytes sent.
 
 4.2 Transmit
 ------------
@@ -370,9 +382,11 @@ A message of LENGTH bytes from source address S to destination address D is
 sent as DATA packets with consecutive payloads. Each packet's payload ends on
 a 32-byte boundary of its destination address unless it ends the message, so a
 packet holds the largest payload of at most 240 bytes that ends there. A
-packet never crosses a 4 KB page of its destination. A message aligned to 32
-bytes at its destination therefore sends 224 payload bytes in each full
-packet. The first packet has FIRST = 1 and the last LAST = 1.
+packet never crosses a 4 KB page of its destination. A packet covers at most
+eight 32-byte rows of its destination, so a last packet that would reach a
+ninth row is cut in two. A message aligned to 32 bytes at its destination
+therefore sends 224 payload bytes in each full packet. The first packet has
+FIRST = 1 and the last LAST = 1.
 
 The source is read in 128-byte aligned blocks, and the first and last reads of
 a message ask only for the beats that hold message bytes. A ZERO_COPY source
@@ -388,7 +402,8 @@ If a read returns an error, or a ZERO_COPY page has no read permission, no
 further DATA packet of the message is sent. The message ends with an ABORT
 packet, and its record holds the error and the payload bytes sent before it.
 Where several beats failed, STATUS is that of the first failing beat in source
-order.
+order. After a read error, the reads of the rest of the message are still
+issued and their data discarded, some after its record is written.
 A LENGTH of 0 sends nothing and gives LENGTH_ERROR.
 
 The record of a transmit descriptor is written once its last packet has been
@@ -411,20 +426,20 @@ LENGTH other than 0 is malformed.
 
 Each source and destination pair has an expected SEQUENCE and a state. After
 ``dma_rst_n`` every pair is unsynchronized. A well-formed packet is checked
-as follows.
+as follows. The rows are read in order, and the first that matches applies.
 
 .. table:: Sequence check
 
-   ==================================  ==============================  ======================================
+   ==================================  ==============================  ===============================================
    Condition                           Result                          Expected number afterwards
-   ==================================  ==============================  ======================================
-   RESTART = 1                         accepted                        SEQUENCE + 1
+   ==================================  ==============================  ===============================================
+   RESTART = 1                         accepted                        SEQUENCE + 1, pair synchronized and not waiting
    unsynchronized, FIRST = 1           accepted                        SEQUENCE + 1
    unsynchronized, FIRST = 0           discarded                       SEQUENCE + 1, pair waits for FIRST
-   SEQUENCE equals expected            accepted unless waiting         SEQUENCE + 1
-   SEQUENCE differs from expected      dropped as SEQUENCE             SEQUENCE + 1, pair waits for FIRST
    waiting for FIRST, FIRST = 0        discarded                       SEQUENCE + 1
-   ==================================  ==============================  ======================================
+   SEQUENCE equals expected            accepted                        SEQUENCE + 1
+   SEQUENCE differs from expected      dropped as SEQUENCE             SEQUENCE + 1, pair waits for FIRST
+   ==================================  ==============================  ===============================================
 
 A packet with FIRST = 1 that is accepted ends the wait. A packet that is
 dropped or discarded writes nothing. A dropped packet is counted and reported
@@ -434,29 +449,38 @@ packet is counted and reported, and also advances the expected number when
 its SEQUENCE matches.
 
 An accepted DATA packet's destination page is translated with key
-(SOURCE_DOMAIN, page of DEST_ADDRESS) and write permission. If that fails the
-packet is dropped as PERMISSION. Otherwise its payload is written to the local
-address in one AXI burst. Bursts are issued in packet arrival order.
+(SOURCE_DOMAIN, page of DEST_ADDRESS) and write permission, whatever its
+LENGTH. If that fails the packet is dropped as PERMISSION. Otherwise its
+payload is written to the local address in one AXI burst, and a packet of
+LENGTH 0 writes nothing. Bursts are issued in packet arrival order.
 
 A message is the run of accepted packets of a pair from FIRST to LAST. Its
 record (KIND 1) is written once every write of the message has its response.
 Its STATUS is OK, or the first of PERMISSION, WRITE_ERROR and MALFORMED met by
-a packet of the message, or ABORTED when an ABORT packet ends it. BYTE_COUNT is
-the sum of the payload bytes written. Records of one receive ring are written
-in the order in which the block decides them.
+a packet of the message, or ABORTED when an ABORT packet ends a message that
+met none of them. An ABORT ends its message whatever its LAST bit. BYTE_COUNT
+is the sum of the payload bytes written. Records of one receive ring are
+written in the order in which the block decides them. A message's record is
+decided when its LAST or ABORT packet is accepted, a KIND 2 record when its
+packet is dropped.
 
-A record finds the next posted receive descriptor of its ring, and waits for
-it while the descriptor is posted but not yet fetched. When the ring has none
-posted, or is disabled with none fetched, the record is lost and DROP_NOTIFY
-counts it.
+A record takes the next fetched descriptor of its ring. It waits while a fetch
+of the ring is in flight, or while a descriptor is posted on a ring that is
+enabled and has not stopped on a fetch error. Otherwise it is lost and
+DROP_NOTIFY counts it.
 
-The rules below complete the table. Rows are read in order and the first
-that matches applies.
+The rules below complete the table.
 
 - An accepted packet outside an open message (RESTART with FIRST = 0, or any
   packet after a malformed FIRST) writes nothing and makes no record.
 - A FIRST packet that arrives while a message of its pair is open ends the open
   message without a record.
+- A RESTART packet, or a malformed FIRST, ends an open message of its pair
+  without a record. A SEQUENCE drop does the same.
+- A malformed packet other than a FIRST whose SEQUENCE is the expected one
+  gives the open message of its pair STATUS MALFORMED and does not end it.
+- The KIND 2 record of a malformed packet takes SEQUENCE and DEST_ADDRESS from
+  the header bytes as they arrived, bytes above ``rx_bytes`` included.
 - BYTE_COUNT counts the bytes of bursts whose write response was an error too.
 - The lookup of a packet may be made, and a walk may read the window table,
   before the sequence check decides to discard or drop the packet.
@@ -491,7 +515,8 @@ equals P. A window read that returns an error response gives no mapping.
    59:32  LOCAL_PAGE    fabric page number
    =====  ============  ========================================
 
-The local address of remote address A is LOCAL_PAGE * 4096 + (A mod 4096).
+Other bits are ignored. The local address of remote address A is
+LOCAL_PAGE * 4096 + (A mod 4096).
 
 5.2 Translation cache
 ---------------------
@@ -502,7 +527,8 @@ translation is not read from the window table again until a fill of its set
 evicts it (tree pseudo-LRU over the four ways) or INVALIDATE removes it, so
 software sees the cache only through the window-table reads and INVALIDATE.
 A fill takes the way that the tree points to, even where another way of the
-set holds no translation.
+set holds no translation. A window read that gives no mapping is not cached,
+so the next lookup of the key reads the table again.
 After ``dma_rst_n`` the cache is cleared, which takes about 260 ``dma_clk``
 cycles. STATUS.INIT_BUSY is 1 and ``rx_ready`` is 0 until it ends, so no
 translation survives a reset.

@@ -28,23 +28,41 @@ The main figures of the block are listed below.
 
 .. table:: Main figures
 
-   ========================  ===================================================
+   ========================  ==========================================================================================
    Item                      Value
-   ========================  ===================================================
+   ========================  ==========================================================================================
    dma_clk                   900 MHz (1.111 ns)
    link_clk                  1.0 GHz, pass-through only, asynchronous
    apb_clk                   100 MHz, asynchronous
-   Throughput                one 32-byte beat per dma_clk cycle each way (230.4 Gb/s)
+   Throughput                one 32-byte beat per dma_clk cycle each way (230.4 Gb/s), messages of 1,000 bytes or more
+   Message rate              at most one receive message every 8 cycles, one transmit message every 15 cycles
    Lookups                   one translation lookup per cycle
    Size                      about 50,000 cell instances and 13 SRAM macros
    Size parameter            TRACKER_ENTRIES, 16 to 32, set to 32 (section 2.8)
    Sign-off corners          SS 0.63 V 100 C setup and hold, FF hold, 5% OCV
    Routing                   M1 to M7 for signals, M8 and M9 for power only
    Starting utilization      50%, west-east outline about 2:1
-   ========================  ===================================================
+   ========================  ==========================================================================================
 
 One 32-byte beat per cycle at 900 MHz is 32 x 8 x 0.9 = 230.4 Gb/s in each
-direction, against 160 Gb/s for the two USB4 ports.
+direction, against 160 Gb/s for the two USB4 ports. It holds for messages of
+1,000 bytes or more cut as in the interface specification, section 4.2.
+Shorter messages are held back by the message rate, so messages of a few
+hundred bytes run below the ports' 160 Gb/s. The table below gives the stream
+rates measured with every port ready and messages of one size sent one after
+another, on eight transmit rings.
+
+.. table:: Stream rate by message size
+
+   =============  =====================  ======================
+   Message bytes  Receive (beats/cycle)  Transmit (beats/cycle)
+   =============  =====================  ======================
+   16             0.12                   0.057
+   100            0.47                   0.23
+   224            about 0.9              0.47
+   464            1.0                    0.92
+   1,000          1.0                    1.0
+   =============  =====================  ======================
 
 2. Units
 ========
@@ -110,13 +128,17 @@ descriptor and window reads.
 2.2 Receive path
 ----------------
 
-The receive stream takes one beat per cycle. The header is parsed in the cycle
-after the first beat, checked against the malformed-packet rules, and its
-sequence number is checked against the expected value of its source and
-destination pair. The payload is realigned from its packet offset to its
-destination offset and written into one of 16 staging slots of eight rows.
-The destination page is translated with write permission in parallel. Writes
-are issued on AW and W in packet arrival order, one burst per packet.
+The receive stream takes one beat per cycle for messages of 1,000 bytes or
+more (section 1). Packets of 240 bytes at consecutive destinations, each
+sharing a row with the one before, run at 0.938 beat per cycle (216 Gb/s),
+because the staging write of a packet's last partial row takes the cycle of
+the next packet's first row. The header is parsed in the cycle after the first
+beat, checked against the malformed-packet rules, and its sequence number is
+checked against the expected value of its source and destination pair. The
+payload is realigned from its packet offset to its destination offset and
+written into one of 16 staging slots of eight rows. The destination page is
+translated with write permission in parallel. Writes are issued on AW and W in
+packet arrival order, one burst per packet.
 
 A packet whose lookup misses waits in its slot while its walk runs, and the
 lookups of later packets go on, so up to 16 walks overlap. Once a packet
@@ -130,8 +152,10 @@ A message's record is written only after every write of the message has its
 B response. The byte count, address and any error known at issue are kept per
 pair and updated when each burst is issued, so only a 10-bit tag per burst
 (pair, epoch and error order) waits for the response. Up to 80 bursts can wait,
-which covers one packet per cycle at about 80 cycles of write response
-latency, and up to 12 records wait in the order in which they are decided.
+which covers one single-beat packet per cycle at up to 72 cycles of write
+response latency at the AXI port (AW to B). At 76 cycles the rate is 0.95
+packet per cycle and at 80 cycles 0.91. Up to 12 records wait in the order in
+which they are decided.
 
 2.3 Translation cache
 ---------------------

@@ -175,7 +175,7 @@ extracted with the kit update's raised M2 to M5 capacitance.
 
 | Target | Specification | Frozen block (`base_skew`) | Kit-update ECO (`eco_setup`) | Source |
 |---|---|---|---|---|
-| Transmit and receive throughput | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | 230.0 and 230.4 Gb/s | whole runs (bench) |
+| Transmit and receive throughput, messages of 1,000 bytes or more (workload run: 1,500 to 6,000 bytes) | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | 230.0 and 230.4 Gb/s | whole runs (bench) |
 | Lookups per cycle | at least 0.998 | 1.000 | 1.000 | whole runs (bench) |
 | Pass-through latency | exactly 2 link_clk cycles | 2 | 2 | whole runs (bench) |
 | Lookup latency | at most 5 cycles | 4 cycles | same RTL | own checks (RTL) |
