@@ -75,6 +75,8 @@ class Case:
         self.senders = {}
         self.cookie = 0xC0DE_0000_0000_0000 + (seed << 32)
         self.attribute = AXI_ATTRIBUTE_RESET
+        # First slot of each ring as the fabric model was given it
+        self.views = {}
         self.emit("note", title)
 
     # Output
@@ -165,8 +167,30 @@ class Case:
         self.apb_write(ring_register(ring, RING_BASE_HI), base >> 32)
         self.apb_write(ring_register(ring, RING_SIZE), log2)
         self.emit("ring", ring, base, self.model.rings[ring].log2)
+        self.views[ring] = 0
         if enable:
             self.apb_write(ring_register(ring, RING_CONTROL), 1)
+
+    def resize(self, ring, log2):
+        """New RING_SIZE of a ring with nothing in flight."""
+        self.apb_write(ring_register(ring, RING_CONTROL), 0)
+        self.apb_write(ring_register(ring, RING_SIZE), log2)
+        self.apb_check(ring_register(ring, RING_PRODUCER))
+        self.apb_check(ring_register(ring, RING_CONSUMER))
+        # The fabric model expects the next record at slot 0 of a ring it is
+        # given, so the ring is given to it from the consumer index on. Slots
+        # below that index are not used again until the next resize.
+        state = self.model.rings[ring]
+        self.views[ring] = state.consumer
+        self.emit("ring", ring, state.base + 32 * state.consumer, state.log2)
+        self.apb_write(ring_register(ring, RING_CONTROL), 1)
+
+    def room(self, ring):
+        """Slots that can still be posted without wrapping the fabric model's view."""
+        state = self.model.rings[ring]
+        if self.views.get(ring, 0) == 0:
+            return state.size - 1 - state.posted()
+        return state.size - 1 - state.producer
 
     def post_transmit(self, domain, descriptors, doorbell=True):
         ring_index = 2 * domain
@@ -174,6 +198,7 @@ class Case:
         producer = ring.producer
         for descriptor in descriptors:
             assert (producer + 1 - ring.settled) % ring.size != 0, "transmit ring overfilled"
+            assert self.views.get(ring_index, 0) == 0 or producer + 1 < ring.size, "resized ring wrapped"
             self.memory_line(ring.base + 32 * producer, descriptor)
             packets, record, spans = self.model.transmit(domain, descriptor)
             for local, size in spans:
@@ -195,6 +220,7 @@ class Case:
         ring = self.model.rings[2 * domain + 1]
         for _ in range(count):
             assert (ring.producer + 1 - ring.settled) % ring.size != 0, "receive ring overfilled"
+            assert self.views.get(2 * domain + 1, 0) == 0 or ring.producer + 1 < ring.size, "resized ring wrapped"
             cookie = self.next_cookie()
             ring.cookies[ring.producer] = cookie
             self.memory_line(ring.base + 32 * ring.producer, receive_descriptor(cookie))
@@ -216,7 +242,7 @@ class Case:
 
     def expect_record(self, record):
         flags = int(record.optional) | (int(record.any_status) << 1) | (int(record.any_bytes) << 2)
-        slot = record.slot if record.slot >= 0 and record.kind == 0 else 0xFFFF
+        slot = record.slot - self.views.get(record.ring, 0) if record.slot >= 0 and record.kind == 0 else 0xFFFF
         self.emit("rec", record.ring, slot, record.status, record.peer, record.kind, record.byte_count,
                   record.address, record.sequence, flags, record.message)
 
@@ -620,6 +646,13 @@ def case_translation(seed=14):
     case.idle()
     case.clear_faults()
 
+    # A DATA packet of LENGTH 0 needs write permission like any other: to a
+    # page mapped with WRITE, an entry with VALID 0 and a read-only page
+    for page in (0x0300009, 0x0300002, 0x0300001):
+        case.send(sender.packet(page * PAGE_BYTES + 0x180, 0, FLAG_FIRST | FLAG_LAST))
+    case.idle()
+    case.counters()
+
     # Zero-copy with read permission faults
     case.map(6, 0x0450000, ZERO_COPY_LOCAL_PAGE + 0x60)
     case.map(6, 0x0450001, ZERO_COPY_LOCAL_PAGE + 0x61, read=False)
@@ -765,6 +798,22 @@ def case_errors(seed=15):
     case.post_transmit(1, descriptors)
     case.idle()
     case.clear_faults()
+
+    # One-packet messages late in a destination row are cut in two where a
+    # single packet would cover a ninth row. Those that end exactly on the
+    # eighth row stay whole.
+    messages = [(227, 31)]
+    for length in range(226, 241):
+        messages.extend((length, offset) for offset in range(256 - length, 32) if (length, offset) != (227, 31))
+    descriptors = {domain: [] for domain in range(8)}
+    for number, (length, offset) in enumerate(messages):
+        domain = number % 8
+        descriptors[domain].append(case.transmit(domain, source_address(domain, 0x80000 + 0x200 * number + number % 29),
+                                                 0x46_0000_0000 + 0x1000 * number + 0x20 * (number % 96) + offset,
+                                                 number % 8, length))
+    for domain in range(8):
+        case.post_transmit(domain, descriptors[domain])
+    case.idle()
 
     # Payload write errors
     base = 0x0ABC000 * PAGE_BYTES
@@ -1022,6 +1071,40 @@ def case_sequence(seed=16):
     case.idle()
     case.counters()
 
+    # A malformed FIRST ends the open message of pair 3 to 2, and the LAST
+    # packet after it writes nothing. Each pair is first brought to a known
+    # number by a RESTART message.
+    case.post_receive(2, 12)
+    sender = case.sender(3, 2)
+    sender.restart = True
+    sender.sequence = 5
+    case.send(sender.packet(base + 0x3A00, 40, FLAG_FIRST | FLAG_LAST))
+    case.send(sender.packet(base + 0x3A40, 40, FLAG_FIRST))
+    malformed = sender.packet(base + 0x3A80, 40, FLAG_FIRST)
+    malformed.kind = 9
+    case.send(malformed)
+    case.send(sender.packet(base + 0x3AC0, 40, FLAG_LAST))
+    case.idle()
+    case.counters()
+
+    # A RESTART that is not FIRST ends the open message of pair 1 to 2 and
+    # joins none, so neither it nor the LAST packet after it writes
+    sender = case.sender(1, 2)
+    sender.restart = True
+    sender.sequence = 4
+    case.send(sender.packet(base + 0x1A00, 32, FLAG_FIRST | FLAG_LAST))
+    case.send(sender.packet(base + 0x1A40, 32, FLAG_FIRST))
+    sender.restart = True
+    sender.sequence = 100
+    case.send(sender.packet(base + 0x2A80, 32, 0))
+    case.send(sender.packet(base + 0x2AA0, 32, FLAG_LAST))
+    case.idle()
+    for source in (3, 1):
+        case.send_message(source, 2, base + 0x3C00 + 0x100 * source, 100)
+    case.idle()
+    case.counters()
+    case.consumers([5])
+
     # Transmit side: every pair starts with RESTART and counts from 0
     descriptors = []
     for domain in (0, 5):
@@ -1184,7 +1267,66 @@ def case_rings(seed=17):
         case.post_transmit(domain, descriptors)
     case.idle()
     case.consumers([2 * domain for domain in domains])
+
+    # Transmit ring of 32 slots at index 30 made 8 slots long: its next
+    # record goes over slot 6
+    case.fabric(latency=(30, 80), response=(20, 60))
+    case.post_transmit(6, [case.transmit(6, source_address(6, 0x50000 + 0x100 * n), 0x28_0000_0000 + 0x100 * n,
+                                         1, 64) for n in range(2)])
+    case.idle()
+    case.ring(12, ring_base(12), 5)
+    case.post_transmit(6, [case.transmit(6, source_address(6, 0x60000 + 0x100 * n + n), 0x28_0100_0000 + 0x1000 * n,
+                                         n % 8, 40 + n) for n in range(30)])
+    case.idle()
+    case.resize(12, 3)
+    case.post_transmit(6, [case.transmit(6, source_address(6, 0x70000), 0x28_0200_0000, 2, 100)])
+    case.idle()
+    case.consumers([12])
+
+    # The same on a receive ring, one packet and one record per message
+    base = 0x0ABC000 * PAGE_BYTES
+    case.ring(5, ring_base(5), 5)
+    case.post_receive(2, 30)
+    for number in range(30):
+        case.send_message(6, 2, base + 2 * PAGE_BYTES + 0x80 * number, 40)
+    case.idle()
+    case.resize(5, 3)
+    case.post_receive(2, 1)
+    case.send_message(6, 2, base + 3 * PAGE_BYTES + 0x10, 40)
+    case.idle()
+    case.consumers([5])
+
+    # Random rings made larger and then smaller, each with a burst between
+    rng = case.rng
+    for number in range(8):
+        ring = rng.choice([index for index in range(16) if case.model.rings[index].posted() == 0])
+        larger = rng.randint(4, 7)
+        case.resize(ring, larger)
+        index = case.model.rings[ring].consumer
+        ring_burst(case, ring, min(case.room(ring), rng.randint(max(1, 4 - index), 20)), number)
+        index = case.model.rings[ring].consumer
+        smaller = [log2 for log2 in range(2, larger) if 1 << log2 <= index and (index + 1) % (1 << log2)]
+        case.resize(ring, rng.choice(smaller or [2]))
+        ring_burst(case, ring, min(case.room(ring), rng.randint(1, 6)), number + 100)
+    case.counters()
+    case.consumers(range(16))
     return case
+
+
+def ring_burst(case, ring, count, number):
+    """Count short messages through one ring, then idle."""
+    domain = ring // 2
+    if count == 0:
+        return
+    if ring % 2 == 0:
+        case.post_transmit(domain, [case.transmit(domain, source_address(domain, 0x80000 + 0x1000 * number + 0x40 * n),
+                                                  0x29_0000_0000 + 0x10000 * number + 0x100 * n + n, n % 8, 20 + n)
+                                    for n in range(count)])
+    else:
+        case.post_receive(domain, count)
+        for n in range(count):
+            case.send_message(6, domain, (0x0ABC000 + n % 4) * PAGE_BYTES + (0x40 * number) % 0xC00 + 0x20 * n, 24)
+    case.idle()
 
 
 def case_passthrough(seed=20):

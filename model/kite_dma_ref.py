@@ -200,7 +200,7 @@ def cut_message(destination, length):
         remaining = length - offset
         page_end = (address // PAGE_BYTES + 1) * PAGE_BYTES
         limit = min(MAX_PAYLOAD, page_end - address)
-        if remaining <= limit:
+        if remaining <= limit and rows_covered(address, remaining) <= MAX_ROWS:
             size = remaining
         else:
             size = ((address + limit) // ROW_BYTES) * ROW_BYTES - address
@@ -322,6 +322,8 @@ class KiteDma:
             elif offset == RING_SIZE and not ring.enable:
                 ring.log2 = min(max(data & 0xF, 2), 12)
                 ring.producer %= ring.size
+                ring.consumer %= ring.size
+                ring.settled %= ring.size
             elif offset == RING_CONTROL:
                 ring.enable = data & 1
             elif offset == RING_PRODUCER:
@@ -512,14 +514,19 @@ class KiteDma:
             records.append(self.dropped(packet, STATUS_MALFORMED))
             if state.synchronized and packet.sequence == state.expected:
                 state.expected = (state.expected + 1) & 0xFFFF
-                if state.message is not None and state.message["status"] == STATUS_OK:
+                if state.message is not None and not packet.first and state.message["status"] == STATUS_OK:
                     state.message["status"] = STATUS_MALFORMED
+            # A malformed FIRST ends the open message, whatever its number
+            if packet.first:
+                state.message = None
             return writes, self.place(records)
 
         accepted = False
         if packet.restart:
             accepted = True
             state.waiting = False
+            # The open message ends without a record
+            state.message = None
         elif not state.synchronized:
             accepted = packet.first
             state.waiting = not packet.first
@@ -559,14 +566,14 @@ class KiteDma:
         if packet.kind == TYPE_ABORT:
             if message["status"] == STATUS_OK:
                 message["status"] = STATUS_ABORTED
-        elif packet.length:
+        else:
             local_page = self.translate(packet.source, page_of(packet.address), need_write=True)
             if local_page is None:
                 self.drop_permission += 1
                 records.append(self.dropped(packet, STATUS_PERMISSION))
                 if message["status"] == STATUS_OK:
                     message["status"] = STATUS_PERMISSION
-            else:
+            elif packet.length:
                 local = local_page * PAGE_BYTES + packet.address % PAGE_BYTES
                 error = self.fabric.write_fault(local, packet.length)
                 writes.append(Write(local, packet.length, packet.origin, error=error, message=message["number"]))
@@ -651,14 +658,22 @@ def self_test():
     check("offset 24", [size for _, size in cut_message(0x1018, 500)], [232, 224, 44])
     check("page end", [size for _, size in cut_message(0x1F80, 300)], [128, 172])
     check("short message", cut_message(0x2005, 7), [(0, 7)])
-    for destination, length in ((0x10F8, 5000), (0x3FF1, 240), (0x7, 65535)):
+    check("late one-packet message", cut_message(0x101F, 227), [(0, 225), (225, 2)])
+    check("eight rows whole", cut_message(0x1010, 240), [(0, 240)])
+    check("late page end", cut_message(0x1F1F, 225), [(0, 225)])
+    messages = [(0x10F8, 5000), (0x3FF1, 240), (0x7, 65535)]
+    for row in (0x5040, 0x5F20):
+        messages.extend((row + offset, length) for offset in range(ROW_BYTES) for length in range(1, 301))
+    for destination, length in messages:
         pieces = cut_message(destination, length)
-        check("pieces cover %x" % destination, sum(size for _, size in pieces), length)
+        check("pieces cover %x+%d" % (destination, length), sum(size for _, size in pieces), length)
         for offset, size in pieces:
             address = destination + offset
             if size > MAX_PAYLOAD or rows_covered(address, size) > MAX_ROWS or \
                     address // PAGE_BYTES != (address + size - 1) // PAGE_BYTES:
-                failures.append("piece %x+%d breaks a packet rule" % (address, size))
+                failures.append("piece %x+%d of %x+%d breaks a packet rule" % (address, size, destination, length))
+            elif offset + size < length and (address + size) % ROW_BYTES:
+                failures.append("piece %x+%d of %x+%d ends inside a row" % (address, size, destination, length))
 
     # Malformed receive packets
     model = KiteDma()
@@ -691,6 +706,45 @@ def self_test():
         outcomes.append(len(writes))
     check("sequence outcomes", outcomes, [1, 1, 0, 0, 1, 1])
     check("sequence drops", model.drop_sequence, 2)
+
+    # A malformed FIRST and a RESTART end the open message without a record
+    model.rings[5].producer = 3
+    results = []
+    for kind, flags, sequence in ((TYPE_DATA, FLAG_RESTART | FLAG_FIRST | FLAG_LAST, 5), (TYPE_DATA, FLAG_FIRST, 6),
+                                  (9, FLAG_FIRST, 7), (TYPE_DATA, FLAG_LAST, 8),
+                                  (TYPE_DATA, FLAG_FIRST, 9), (TYPE_DATA, FLAG_RESTART, 100),
+                                  (TYPE_DATA, FLAG_LAST, 101)):
+        writes, records = model.receive(Packet(kind, flags, 3, 2, 40, sequence, 0x5000))
+        results.append((len(writes), [(record.kind, record.status) for record in records]))
+    check("message ends", results, [(1, [(1, STATUS_OK)]), (1, []), (0, [(2, STATUS_MALFORMED)]), (0, []),
+                                     (1, []), (0, []), (0, [])])
+
+    # A DATA packet of LENGTH 0 needs write permission
+    model = KiteDma()
+    model.window_size = 4
+    model.rings[5].log2 = 4
+    model.rings[5].producer = 8
+    model.fabric.write(model.window_entry_address(4, 0x6), window_entry(0x6, 0x98).to_bytes(8, "little"))
+    model.fabric.write(model.window_entry_address(4, 0x7), window_entry(0x7, 0x99, valid=False).to_bytes(8, "little"))
+    model.fabric.write(model.window_entry_address(4, 0x8), window_entry(0x8, 0x9A, write=False).to_bytes(8, "little"))
+    results = []
+    for sequence, page in enumerate((0x6, 0x7, 0x8)):
+        flags = FLAG_FIRST | FLAG_LAST | (FLAG_RESTART if sequence == 0 else 0)
+        writes, records = model.receive(Packet(TYPE_DATA, flags, 4, 2, 0, sequence, page * PAGE_BYTES))
+        results.append((len(writes), [(record.kind, record.status, record.byte_count) for record in records]))
+    check("empty packets", results, [(0, [(1, STATUS_OK, 0)]),
+                                     (0, [(2, STATUS_PERMISSION, 0), (1, STATUS_PERMISSION, 0)]),
+                                     (0, [(2, STATUS_PERMISSION, 0), (1, STATUS_PERMISSION, 0)])])
+    check("empty packet drops", model.drop_permission, 2)
+
+    # Indices keep their value modulo a smaller ring
+    model.register_write(ring_register(2, RING_SIZE), 5)
+    model.register_write(ring_register(2, RING_PRODUCER), 30)
+    model.rings[2].consumer = 30
+    model.register_write(ring_register(2, RING_SIZE), 3)
+    check("resized indices", (model.register_read(ring_register(2, RING_PRODUCER)),
+                              model.register_read(ring_register(2, RING_CONSUMER))), (6, 6))
+    check("resized slot", model.complete_transmit(2, Record(2, 0, 0, 0, 0, 0)).slot, 6)
 
     # Transmit stream of one message with a read error in its second block
     model = KiteDma()
