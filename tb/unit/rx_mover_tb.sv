@@ -69,9 +69,33 @@ module rx_mover_tb;
   // ----------------------------------------------------------------------------
   // Translation responder
   // ----------------------------------------------------------------------------
-  // Remote page DENIED_PAGE has no write permission. Odd pages answer late,
-  // as a miss would, so results return out of order.
-  localparam logic [PAGE_BITS-1:0] DENIED_PAGE = 28'h0000BAD;
+  // Remote pages without a WRITE mapping have their own window entries, and
+  // every other page is mapped with READ and WRITE. Odd pages answer late, as
+  // a miss would, so results return out of order.
+  localparam logic [PAGE_BITS-1:0] DENIED_PAGE  = 28'h0000BAD;
+  localparam logic [PAGE_BITS-1:0] INVALID_PAGE = 28'h0000B0A;
+  localparam logic [PAGE_BITS-1:0] READ_PAGE    = 28'h0000B0D;
+
+  typedef struct {
+    bit valid;
+    bit read;
+    bit write;
+  } entry_t;
+
+  entry_t window[logic [PAGE_BITS-1:0]];
+
+  initial begin
+    window[DENIED_PAGE]  = '{valid: 1'b1, read: 1'b0, write: 1'b0};
+    window[INVALID_PAGE] = '{valid: 1'b0, read: 1'b1, write: 1'b1};
+    window[READ_PAGE]    = '{valid: 1'b1, read: 1'b1, write: 1'b0};
+  end
+
+  // A read of a missing key adds it in Verilator, so the key is tested on
+  // its own before the entry is read.
+  function automatic bit writable(input logic [PAGE_BITS-1:0] page);
+    if (!window.exists(page)) return 1;
+    return window[page].valid && window[page].write;
+  endfunction
 
   // Writes to remote page FAULT_PAGE are answered with SLVERR
   localparam logic [PAGE_BITS-1:0] FAULT_PAGE = 28'h0000FA0;
@@ -87,11 +111,14 @@ module rx_mover_tb;
     logic [PAGE_BITS-1:0] page;
   } answer_t;
 
-  answer_t answers[$];
-  int      translations_out = 0;
-  int      lookups_seen     = 0;
-  int      prefetches_seen  = 0;
-  bit      lookup_stall     = 0;
+  typedef logic [PAGE_BITS+2:0] lookup_key_t;
+
+  answer_t     answers[$];
+  lookup_key_t looked_up[$];
+  int          translations_out = 0;
+  int          lookups_seen     = 0;
+  int          prefetches_seen  = 0;
+  bit          lookup_stall     = 0;
 
   assign lookup_ready   = !lookup_stall;
   assign prefetch_ready = 1'b1;
@@ -108,9 +135,10 @@ module rx_mover_tb;
       if (lookup_valid && lookup_ready) begin
         answer.due     = cycle + 4 + (lookup_page[0] ? 14 : 0);
         answer.tag     = lookup_tag;
-        answer.allowed = lookup_page != DENIED_PAGE;
+        answer.allowed = writable(lookup_page);
         answer.page    = local_page(int'(lookup_domain), lookup_page);
         answers.push_back(answer);
+        looked_up.push_back({lookup_domain, lookup_page});
         lookups_seen++;
       end
       pick = -1;
@@ -285,13 +313,14 @@ module rx_mover_tb;
   int                      message_bytes[64];
   logic [ADDRESS_BITS-1:0] message_address[64];
 
-  logic [7:0] expected_memory[longint];
-  record_t    expected_records[$];
-  int         expected_sequence   = 0;
-  int         expected_permission = 0;
-  int         expected_malformed  = 0;
-  int         expected_bursts     = 0;
-  int         packet_count        = 0;
+  logic [7:0]  expected_memory[longint];
+  record_t     expected_records[$];
+  lookup_key_t expected_lookups[$];
+  int          expected_sequence   = 0;
+  int          expected_permission = 0;
+  int          expected_malformed  = 0;
+  int          expected_bursts     = 0;
+  int          packet_count        = 0;
 
   function automatic logic [7:0] payload_byte(input int id, input int index);
     return 8'((id * 37 + index * 11 + 5) & 255);
@@ -331,16 +360,18 @@ module rx_mover_tb;
   function automatic void model_packet(input packet_t p);
     int  pair = p.source * 8 + p.dest;
     bit  accepted;
+    bit  matched;
     logic [PAGE_BITS-1:0] page;
     longint target;
 
     if (is_malformed(p)) begin
       expected_malformed++;
       expect_record(p, 2, 9, 0, p.address, p.number);
-      if (pair_synced[pair] && p.number == pair_expected[pair]) begin
-        pair_expected[pair] = (pair_expected[pair] + 1) & 16'hFFFF;
-        if (message_open[pair] && message_status[pair] == 0) message_status[pair] = 9;
-      end
+      matched = pair_synced[pair] && p.number == pair_expected[pair];
+      if (matched) pair_expected[pair] = (pair_expected[pair] + 1) & 16'hFFFF;
+      // A malformed FIRST ends the open message without a record, matched or not
+      if (p.first) message_open[pair] = 0;
+      else if (matched && message_open[pair] && message_status[pair] == 0) message_status[pair] = 9;
       return;
     end
 
@@ -373,25 +404,32 @@ module rx_mover_tb;
     pair_expected[pair] = (p.number + 1) & 16'hFFFF;
     if (!accepted) return;
 
+    page = p.address[39:12];
+    if (p.kind == 1) expected_lookups.push_back({3'(p.source), page});
+
+    // Message membership. A RESTART that is not FIRST ends the open message
+    // and joins none.
     if (p.first) begin
       message_open[pair]    = 1;
       message_status[pair]  = 0;
       message_bytes[pair]   = 0;
       message_address[pair] = p.address;
     end
+    else if (p.restart) begin
+      message_open[pair] = 0;
+    end
     if (!message_open[pair]) return;
 
     if (p.kind == 2) begin
       if (message_status[pair] == 0) message_status[pair] = 6;
     end
-    else if (p.length > 0) begin
-      page = p.address[39:12];
-      if (page == DENIED_PAGE) begin
+    else begin
+      if (!writable(page)) begin
         expected_permission++;
         expect_record(p, 2, 7, 0, p.address, p.number);
         if (message_status[pair] == 0) message_status[pair] = 7;
       end
-      else begin
+      else if (p.length > 0) begin
         target = longint'({local_page(p.source, page), p.address[11:0]});
         for (int k = 0; k < p.length; k++) begin
           expected_memory[target + k] = payload_byte(p.id, k);
@@ -545,8 +583,33 @@ module rx_mover_tb;
       void'(expected_records.pop_front());
       records_checked++;
     end
+    foreach (records[i]) begin
+      $display("ERROR %s: extra record domain %0d kind %0d status %0d peer %0d bytes %0d address %h number %0d",
+               name, records[i].domain, records[i].kind, records[i].status, records[i].peer,
+               records[i].bytes, records[i].address, records[i].number);
+    end
+    foreach (expected_records[i]) begin
+      $display("ERROR %s: missing record domain %0d kind %0d status %0d peer %0d bytes %0d address %h number %0d",
+               name, expected_records[i].domain, expected_records[i].kind, expected_records[i].status,
+               expected_records[i].peer, expected_records[i].bytes, expected_records[i].address,
+               expected_records[i].number);
+    end
     records.delete();
     expected_records.delete();
+    foreach (expected_lookups[i]) begin
+      int found[$];
+      found = looked_up.find_first_index(key) with (key == expected_lookups[i]);
+      if (found.size() == 0) begin
+        $display("ERROR %s: no lookup of domain %0d page %h", name, expected_lookups[i][PAGE_BITS +: 3],
+                 expected_lookups[i][PAGE_BITS-1:0]);
+        errors++;
+      end
+      else begin
+        looked_up.delete(found[0]);
+      end
+    end
+    looked_up.delete();
+    expected_lookups.delete();
     foreach (expected_memory[address]) begin
       if (!written.exists(address) || memory[address] !== expected_memory[address]) begin
         if (errors - errors_before < 8) begin
@@ -577,6 +640,13 @@ module rx_mover_tb;
       errors++;
     end
     $display("%s: %s (%0d errors)", name, errors == errors_before ? "pass" : "FAIL", errors - errors_before);
+
+    // The next test starts from what was seen, so that an error is reported once
+    expected_memory     = memory;
+    expected_bursts     = bursts_seen;
+    expected_sequence   = drops_sequence;
+    expected_permission = drops_permission;
+    expected_malformed  = drops_malformed;
   endtask
 
   // ----------------------------------------------------------------------------
@@ -648,7 +718,7 @@ module rx_mover_tb;
         int size;
         room = 240;
         if (address[11:0] + room > 4096) room = 4096 - int'(address[11:0]);
-        if (remaining <= room) size = remaining;
+        if (remaining <= room && int'(address[4:0]) + remaining <= 256) size = remaining;
         else size = int'(((address + 40'(room)) & ~40'd31) - address);
         p = make_packet(1, remaining == 700, remaining == size, 0, 1, 2, size, sequence_a,
                         address);
@@ -867,6 +937,42 @@ module rx_mover_tb;
       errors++;
     end
     check_results("all slots busy");
+
+    // Malformed FIRST inside an open message, pair 3 to 2
+    p = make_packet(1, 1, 1, 1, 3, 2, 32, 5, {28'h0009000, 12'h000});
+    queue_packet(p);
+    p = make_packet(1, 1, 0, 0, 3, 2, 40, 6, {28'h0009001, 12'h000});
+    queue_packet(p);
+    p = make_packet(9, 1, 0, 0, 3, 2, 0, 7, {28'h0009001, 12'h040});
+    queue_packet(p);
+    p = make_packet(1, 0, 1, 0, 3, 2, 40, 8, {28'h0009001, 12'h040});
+    queue_packet(p);
+    stream();
+    check_results("malformed FIRST in a message");
+
+    // RESTART with FIRST 0 inside an open message, pair 1 to 2
+    p = make_packet(1, 1, 1, 1, 1, 2, 32, 4, {28'h0009002, 12'h000});
+    queue_packet(p);
+    p = make_packet(1, 1, 0, 0, 1, 2, 32, 5, {28'h0009003, 12'h000});
+    queue_packet(p);
+    p = make_packet(1, 0, 0, 1, 1, 2, 32, 100, {28'h0009004, 12'h000});
+    queue_packet(p);
+    p = make_packet(1, 0, 1, 0, 1, 2, 32, 101, {28'h0009004, 12'h020});
+    queue_packet(p);
+    stream();
+    check_results("RESTART inside a message");
+
+    // LENGTH 0 DATA to pages with and without write permission, pair 4 to 2
+    p = make_packet(1, 1, 1, 1, 4, 2, 32, 20, {28'h0009005, 12'h000});
+    queue_packet(p);
+    p = make_packet(1, 1, 1, 0, 4, 2, 0, 21, {28'h0009006, 12'h080});
+    queue_packet(p);
+    p = make_packet(1, 1, 1, 0, 4, 2, 0, 22, {INVALID_PAGE, 12'h080});
+    queue_packet(p);
+    p = make_packet(1, 1, 1, 0, 4, 2, 0, 23, {READ_PAGE, 12'h080});
+    queue_packet(p);
+    stream();
+    check_results("LENGTH 0 permission");
 
     $display("records checked %0d, lookups %0d, prefetches %0d", records_checked, lookups_seen, prefetches_seen);
     if (prefetches_seen == 0) begin

@@ -250,7 +250,8 @@ module tx_path_tb;
       remaining = length - offset;
       room = 4096 - int'(address[11:0]);
       limit = room < 240 ? room : 240;
-      if (remaining <= limit) begin
+      // A packet covers at most eight 32-byte rows of its destination.
+      if (remaining <= limit && int'(address[4:0]) + remaining <= 256) begin
         size = remaining;
       end else begin
         size = int'(((address + 40'(limit)) >> 5) << 5) - int'(address[31:0]) ;
@@ -508,6 +509,29 @@ module tx_path_tb;
   longint       stream_beats = 0;
   bit           in_packet = 1'b0;
 
+  // Destination rows and end of a DATA packet
+  task automatic check_rows(input int number);
+    logic [39:0] address;
+    logic [7:0]  flags;
+    int          length;
+    int          rows;
+    if (current.size() < 16 || current[0] != TYPE_DATA || current[3] == 8'd0) begin
+      return;
+    end
+    flags  = current[1];
+    length = int'(current[3]);
+    for (int k = 0; k < 5; k++) begin
+      address[8*k +: 8] = current[8 + k];
+    end
+    rows = (int'(address[4:0]) + length + 31) / 32;
+    if (rows > 8) begin
+      fail($sformatf("packet %0d at %h with LENGTH %0d covers %0d destination rows", number, address, length, rows));
+    end
+    if (!flags[1] && ((int'(address[4:0]) + length) % 32) != 0) begin
+      fail($sformatf("packet %0d at %h with LENGTH %0d is not LAST and ends inside a row", number, address, length));
+    end
+  endtask
+
   always @(posedge clk) begin
     if (!reset_n) begin
       tx_ready <= 1'b0;
@@ -543,6 +567,7 @@ module tx_path_tb;
         end
         if (tx_last) begin
           packet_t expected;
+          check_rows(packets_seen);
           if (expected_packets.size() == 0) begin
             fail("packet with none expected");
           end else begin
@@ -596,6 +621,10 @@ module tx_path_tb;
     if (waited >= limit) begin
       fail($sformatf("time-out with %0d descriptors, %0d packets and %0d completions left",
                      descriptors.size(), expected_packets.size(), expected_dones.size()));
+      // Drop what is left, so that the next scenario is not judged against it
+      descriptors.delete();
+      expected_packets.delete();
+      expected_dones.delete();
     end
     repeat (60) @(posedge clk);
   endtask
@@ -621,6 +650,9 @@ module tx_path_tb;
   bit     measuring = 1'b0;
   longint last_beat_cycle;
   longint beats_at_start;
+  int     errors_before;
+  int     packets_before;
+  int     messages;
 
   initial begin
     void'($value$plusargs("ready_percent=%d", ready_percent));
@@ -720,6 +752,27 @@ module tx_path_tb;
     current.delete();
     post(1, 40'h00_1000_0100, 0, 1'b0, 40'h02_2000_0100, 2, 500);
     wait_idle(20000);
+
+    // One-packet messages that would reach a ninth destination row go as two
+    errors_before  = errors;
+    packets_before = packets_seen;
+    messages       = 0;
+    post(2, 40'h00_1100_0000, 0, 1'b0, 40'h02_3000_011F, 4, 227);
+    messages++;
+    for (int length = 226; length <= 240; length++) begin
+      for (int offset = 257 - length; offset < 32; offset++) begin
+        post(messages % 8, {8'h00, 8'h12, 12'(messages), 12'(7 * messages % 32)}, 0, 1'b0,
+             {8'h02, 8'h31, 12'(messages), 12'h100 + 12'(offset)}, 3 * messages % 8, length);
+        messages++;
+      end
+    end
+    wait_idle(100000);
+    if (packets_seen - packets_before != 2 * messages) begin
+      fail($sformatf("%0d one-packet messages over eight rows sent as %0d packets, expected %0d",
+                     messages, packets_seen - packets_before, 2 * messages));
+    end
+    $display("row limit: %0d messages, %0d packets, %s (%0d errors)", messages, packets_seen - packets_before,
+             errors == errors_before ? "pass" : "FAIL", errors - errors_before);
 
     if (granted[0] != 0 || granted[1] != 0) begin
       fail($sformatf("translations not released: %0d and %0d", granted[0], granted[1]));
