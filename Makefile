@@ -80,7 +80,7 @@ eco-kit: eco-skew
 	$(MAKE) -f eco/eco.mk eco eco-setup eco-acceptance NUM_CORES=8
 
 # The layout checks (scan shift on the ECO netlist, utilization, SLVT share,
-# clock skew and insertion with the raised extraction, floorplan) on the ECO
+# clock skew and insertion with the raised extraction, floorplan, endpoints) on the ECO
 # block, reported in build/checks_eco. The RTL checks are the frozen block's,
 # since the ECO changes no RTL.
 ECO_RESULTS = build/flow/results/asap7/kite_dma/eco_setup
@@ -91,6 +91,7 @@ checks-eco: eco-kit
 	$(MAKE) -f checks/layout.mk checks-layout RESULTS=$(ECO_RESULTS) WORK=build/checks_layout_eco \
 	    REPORTS=build/checks_eco || status=1; \
 	cat build/checks_eco/scan_shift.txt build/checks_eco/layout_targets.txt build/checks_eco/floorplan.txt \
+	    build/checks_eco/endpoints.txt \
 	    > build/checks_eco/summary.txt || status=1; \
 	cat build/checks_eco/summary.txt; \
 	exit $$status

@@ -15,15 +15,21 @@ REPORTS ?= build/checks
 STITCHED_ODB ?= build/flow/results/asap7/kite_dma/base/4_1_cts.odb
 STITCH_LOG   ?= build/flow/logs/asap7/kite_dma/base/4_1_cts.log
 
+# The constraints as handed off with the views
+FUNC_SDC  ?= flow/constraints/kite_dma_func.sdc
+SHIFT_SDC ?= flow/constraints/kite_dma_shift.sdc
+
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: checks-layout check-scan-shift probe-scan-order check-layout-targets check-floorplan
+.PHONY: checks-layout check-scan-shift probe-scan-order check-layout-targets check-floorplan \
+        check-endpoints probe-endpoints
 
 checks-layout:
 	@failed=0; \
 	$(MAKE) -f checks/layout.mk --no-print-directory check-scan-shift || failed=1; \
 	$(MAKE) -f checks/layout.mk --no-print-directory check-layout-targets || failed=1; \
 	$(MAKE) -f checks/layout.mk --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) -f checks/layout.mk --no-print-directory check-endpoints || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
@@ -103,3 +109,42 @@ check-floorplan:
 	@mkdir -p $(WORK) $(REPORTS)
 	python3 scripts/check_floorplan.py $(ODB) > $(REPORTS)/floorplan.txt 2>&1; \
 	status=$$?; grep -v ORD-0039 $(REPORTS)/floorplan.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints and unclocked registers in both modes
+# ----------------------------------------------------------------------------
+
+# One OpenROAD session a mode, each reading one SDC. A session that ends
+# without its CHECK line fails the mode.
+define MODE_ENDPOINTS
+KITE_ODB=$(ODB) KITE_SDC=$(2) KITE_MODE=$(1) KITE_REPORT=$(3)/endpoints_$(1).txt \
+	  openroad -exit -no_init -threads 2 scripts/checks/mode_endpoints.tcl > $(3)/endpoints_$(1).log 2>&1 \
+	  || status=1; \
+	grep -q '^CHECK endpoints_$(1) ' $(3)/endpoints_$(1).txt 2>/dev/null || { status=1; \
+	  echo "CHECK endpoints_$(1) FAIL no result, see $(3)/endpoints_$(1).log" > $(3)/endpoints_$(1).txt; }
+endef
+
+check-endpoints:
+	@mkdir -p $(WORK) $(REPORTS)
+	@status=0; rm -f $(WORK)/endpoints_*.txt; \
+	$(call MODE_ENDPOINTS,func,$(FUNC_SDC),$(WORK)); \
+	$(call MODE_ENDPOINTS,shift,$(SHIFT_SDC),$(WORK)); \
+	cat $(WORK)/endpoints_func.txt $(WORK)/endpoints_shift.txt > $(REPORTS)/endpoints.txt; \
+	cat $(REPORTS)/endpoints.txt; \
+	exit $$status
+
+# Fault test: the shift constraints with scan_en held at 1, which stops the
+# clock at every clock gate in OpenSTA. The check must fail in shift mode
+# with unclocked register clock pins.
+probe-endpoints:
+	@mkdir -p $(WORK)/probe_endpoints $(REPORTS)
+	@cp $(SHIFT_SDC) $(WORK)/probe_endpoints/shift_held.sdc
+	@echo 'set_case_analysis 1 [get_ports scan_en]' >> $(WORK)/probe_endpoints/shift_held.sdc
+	@status=0; rm -f $(WORK)/probe_endpoints/endpoints_*.txt; \
+	$(call MODE_ENDPOINTS,shift,$(WORK)/probe_endpoints/shift_held.sdc,$(WORK)/probe_endpoints); \
+	cp $(WORK)/probe_endpoints/endpoints_shift.txt $(REPORTS)/probe_endpoints.txt; \
+	cat $(REPORTS)/probe_endpoints.txt; \
+	if [ $$status -eq 0 ]; then echo "probe: the check passed the shift constraints with scan_en held"; exit 1; fi; \
+	grep -Eq '^CHECK endpoints_shift FAIL [0-9]+ unconstrained endpoints \([0-9]+ scan enable pins\), [1-9][0-9]* of' $(REPORTS)/probe_endpoints.txt || \
+	  { echo "probe: the check failed, but not on unclocked register clock pins"; exit 1; }; \
+	echo "probe: the endpoint check failed with scan_en held, as it must"

@@ -189,6 +189,20 @@ MHz, with 4 ns budgets on every data and scan port. ``scan_mode`` bypasses the
 reset synchronizers, so the resets are controlled directly from their ports
 during test. Every scan port has a buffer of its own beside the pin.
 
+The shift constraints (``kite_dma_shift.sdc``) hold ``scan_mode`` at 1 and
+time ``scan_en`` as an input (4 ns maximum and 1 ns minimum input delay on
+``dma_clk``) instead of holding it at 1. OpenSTA passes no clock edge through
+a clock gate whose test enable is held at 1, so holding ``scan_en`` would
+leave every flop behind a gate of the clock-gated block without a clock.
+With ``scan_en`` timed, every scan flop is clocked, and both inputs of its
+scan multiplexer (SI and D) are timed at the shift clock, which covers the
+shift paths. The 1 ns minimum asks the tester to hold ``scan_en`` for 1 ns
+after a shift clock edge. A chip that merges these constraints into its own
+shift mode should time ``scan_en`` in the same way. The own check
+``check-endpoints`` (``checks/layout.mk``) reads both SDC files on the
+block's database and fails on any unconstrained endpoint or unclocked
+register clock pin.
+
 7. Known limits
 ===============
 

@@ -91,7 +91,7 @@ LP_REPORTS = $(KITE_ROOT)/build/checks_lp
 views-lp: eco-gate-lp
 	$(LP_MAKE) views VIEW_VARIANT=lp_eco_gate
 
-# Scan shift, layout targets and floorplan of the routed block after its
+# Scan shift, layout targets, floorplan and constrained endpoints of the routed block after its
 # closing ECO and its clock gate ECO (lp_eco_gate), with the chains checked against the clock-tree stage
 # that restitched them; then no banned cell at any stage, the ECO's included,
 # and the gates on scan_en
@@ -110,7 +110,7 @@ checks-lp:
 	  $(KITE_ROOT)/scripts/checks/clock_gates.tcl 2>&1 | grep '^clock_gates' > $(LP_REPORTS)/clock_gates.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	cat $(LP_REPORTS)/scan_shift.txt $(LP_REPORTS)/layout_targets.txt $(LP_REPORTS)/floorplan.txt \
-	  $(LP_REPORTS)/banned_cells.txt $(LP_REPORTS)/clock_gates.txt > $(LP_REPORTS)/summary.txt || status=1; \
+	  $(LP_REPORTS)/endpoints.txt $(LP_REPORTS)/banned_cells.txt $(LP_REPORTS)/clock_gates.txt > $(LP_REPORTS)/summary.txt || status=1; \
 	cat $(LP_REPORTS)/summary.txt; \
 	exit $$status
 

@@ -24,15 +24,6 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # synchronous reset.
 set_case_analysis 1 [get_ports scan_mode]
 
-# scan_en is not held by case analysis. Every clock gate's test enable is
-# driven by scan_en, and OpenSTA passes no rising edge through a clock gate
-# whose test enable is held at 1, which would leave every gated flop
-# unclocked. Left free, it lets every scan flop be clocked and both inputs
-# of its scan mux, SI and D, be timed at the shift clock, a superset of the
-# shift paths. It changes only between tests, with the clocks stopped, so
-# its own paths are not timed.
-set_false_path -from [get_ports scan_en]
-
 source [file join $constraints_dir kite_dma_common.sdc]
 
 # ------------------------------------------------------------------------------
@@ -59,3 +50,17 @@ set_input_delay  {*}[at_mean_arrival apb_clk] -max 4000 $apb_inputs
 set_input_delay  {*}[at_mean_arrival apb_clk] -min 0    $apb_inputs
 set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 $apb_outputs
 set_output_delay {*}[at_mean_arrival apb_clk] -min 0    $apb_outputs
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en is timed as an input rather than held at 1 by case analysis.
+# Every clock gate's test enable is driven by scan_en, and OpenSTA passes no
+# clock edge through a clock gate whose test enable is held at 1, which
+# would leave every gated flop unclocked. Both inputs of each scan flop's
+# mux, SI and D, are then timed at the shift clock. The tester holds scan_en
+# for at least 1 ns after a shift clock edge.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival dma_clk] -max 4000 $scan_enable
+set_input_delay {*}[at_mean_arrival dma_clk] -min 1000 $scan_enable

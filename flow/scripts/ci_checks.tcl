@@ -28,28 +28,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 set ::kite_empty_queries {}
 
-# The constraints are read as sign-off reads them, with the scan controls held
+# The flow's KITE_SCAN_FREE is dropped, so the constraints are read as delivered
 unset -nocomplain ::env(KITE_SCAN_FREE)
 set ::env(KITE_CONSTRAINTS) [file join $::env(KITE_ROOT) flow constraints]
 read_sdc [file join $::env(KITE_CONSTRAINTS) kite_dma_${mode}.sdc]
 foreach query $::kite_empty_queries {
   lappend failures "constraint matches nothing: $query"
-}
-
-# OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, as scan_en holds it in shift mode, and would leave every gated flop
-# untimed. The gates' test enables are held at 0 instead, so the gates pass
-# the clock as gated clocks.
-set test_enables {}
-if {$mode eq "shift"} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend test_enables [$inst getName]/SE
-    }
-  }
-  if {[llength $test_enables]} {
-    set_case_analysis 0 [get_pins $test_enables]
-  }
 }
 
 # ------------------------------------------------------------------------------
@@ -61,10 +45,6 @@ with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -loops -generated_clocks
 }
 foreach line [split $setup_report \n] {
-  if {[regexp {STA-1521\] propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} \
-         $line -> pin] && $pin in $test_enables} {
-    continue
-  }
   if {[string trim $line] ne ""} {
     lappend failures "check_setup: [string trim $line]"
   }

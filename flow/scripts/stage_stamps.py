@@ -23,7 +23,7 @@ WORK = ROOT / "build" / "flow"
 # section of flow/config.mk under that ruled title.
 STAGES = [
     ("synth", "1_", ["design.json", "config:Sources and libraries", "config:Synthesis",
-                     "flow/constraints/*.sdc"]),
+                     "flow/constraints/kite_dma_func.sdc", "flow/constraints/kite_dma_common.sdc"]),
     ("floorplan", "2_", ["config:Floorplan", "config:Macros, taps and power grid",
                          "flow/scripts/scan_replace.tcl", "flow/scripts/macro_place.tcl",
                          "flow/scripts/macro_blockages.tcl", "flow/scripts/tunnel_place.tcl",
