@@ -11,6 +11,32 @@ installed `signoff` command, which is a tool that this project needs.
 
 ![Routed layout, run place-base7 after its closing ECOs](runs/images/route7_layout_small.png)
 
+## Current state
+
+The RTL at commit 698d8ae repairs four faults of the RTL that releases 1.0
+and 1.1 were built from (`runs/rtl_repairs1.rst`). Records were written
+outside their ring after RING_SIZE was made smaller, a message's only
+packet could cover nine destination rows and be dropped by a receiver as
+MALFORMED, a RESTART packet or a packet after a malformed FIRST could join
+an open message, and a DATA packet of LENGTH 0 passed without a
+translation. Each has a test in the top-level bench or a unit bench that
+fails on the RTL before the repair and passes after it. The same commit
+raises both `set_wire_rc` fits of the updated kit and the tree stage's
+clock wire fit, and the shift SDC now times `scan_en` as an input so that
+every gated flop is clocked in OpenSTA, with an own check
+(`check-endpoints`) that fails on any unconstrained endpoint.
+
+Status: not signed off. Every database handed off (the frozen block
+`base_skew`, its kit-update ECO `eco_setup` and release 1.1's
+`lp_eco_gate`) must be built again from the repaired RTL and judged by a
+whole `signoff` run with `--record`. That rebuild has started (section 5
+of `runs/rtl_repairs1.rst` gives the stages reached) and no block of the
+repaired RTL has been routed or judged yet. `tb/pending` holds one row,
+`*`, so every check of every block stays open until then. The two
+releases described below, and every figure in their tables, are of the
+RTL before the repairs, and the blocks handed off with them carry the
+four faults.
+
 ## Release 1.0
 
 Release 1.0 hands off two routed databases of one RTL (frozen at commit
@@ -206,7 +232,9 @@ The RTL is frozen at commit f62f485 (block specification, section 13):
 (58,944 um2) and a core of 339.98 x 170.1 um (57,831 um2, `signoff`'s
 figure; the block specification gives 340.02 um, one site more) at 50% starting
 utilization. A later change to `rtl/` needs a reason from a report, a review
-item or a failing test, written in its commit message.
+item or a failing test, written in its commit message. The RTL changed once
+since, at commit 698d8ae, for the four faults of the current state, each
+with its failing test.
 
 ## Closed and open
 
@@ -259,6 +287,19 @@ Closed:
 
 Open:
 
+- The repaired RTL of commit 698d8ae is not yet laid out or signed off
+  (current state). Whether the closing ECOs of either release are still
+  needed on the new layouts is not known yet; `eco_slew.tcl`,
+  `eco_close.tcl` and `eco_clkgate.tcl` stop with an error when they find
+  nothing to repair.
+- The reference model accepts, as an option, a record for a message that a
+  SEQUENCE drop ends, where the interface specification gives none, so the
+  bench passes either result there.
+- The shift SDC asks the tester to hold `scan_en` for 1 ns after each shift
+  clock edge (its minimum input delay); the integration notes, section 6,
+  say so.
+- `check-endpoints` has been run on the placed clock-gated block only, not
+  yet on a routed database.
 - `make signoff` has not been run as one command from a clean checkout
   (about 8 hours for the frozen chain, 3.5 for the kit-update ECO and 3.5
   for the two `signoff` runs, more than a session on this machine). Each of
@@ -369,7 +410,8 @@ when memory and swap are short.
 | `make eco-kit` | the kit-update ECO on the frozen block (`eco/eco.mk`: variant `eco`, then the setup swaps, variant `eco_setup`) and its acceptance |
 | `make checks-eco` | the layout checks (scan shift, layout targets, floorplan) on the ECO block, into `build/checks_eco` |
 | `make views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty at each corner (one OpenROAD run a corner) of both blocks: `make views-frozen` into `build/views/base_skew`, `make views-eco` (after the kit-update ECO) into `build/views/eco_setup` |
-| `make checks` | the project's own checks: reset X-check, lookup latency, sequence update, scan shift, layout targets and the floorplan check on the routed block |
+| `make checks` | the project's own checks: reset X-check, lookup latency, sequence update, scan shift, layout targets, the floorplan check and the endpoint check of both SDC files on the routed block |
+| `make -f checks/layout.mk probe-endpoints ODB=...` | the fault test of the endpoint check: the shift SDC with `scan_en` held at 1 must fail it |
 | `make signoff` | the frozen block's views, its whole `signoff` run and the own checks, then the kit-update ECO, its acceptance, its views, its whole `signoff` run and `make checks-eco`; the two `signoff` runs compare their figures with `runs/signoff.csv` |
 | `make synth-lp`, `floorplan-lp`, `place-lp`, `cts-lp`, `route-lp`, `finish-lp` | release 1.1: the stages of the clock-gated block, variant `lp` (`flow/lp.mk`, `flow/config_lp.mk`), each rerun only when the content of its inputs changed |
 | `make eco-lp` | release 1.1: the closing ECO round on the routed `lp` (`flow/scripts/eco_close.tcl`: slew with both test inputs free, far loads split, setup by threshold-voltage swaps, every signal net routed again), variant `lp_eco`, on which `make eco-gate-lp` works |
