@@ -190,15 +190,14 @@ reset synchronizers, so the resets are controlled directly from their ports
 during test. Every scan port has a buffer of its own beside the pin.
 
 The shift constraints (``kite_dma_shift.sdc``) hold ``scan_mode`` at 1 and
-time ``scan_en`` as an input (4 ns maximum and 1 ns minimum input delay on
-``dma_clk``) instead of holding it at 1. OpenSTA passes no clock edge through
-a clock gate whose test enable is held at 1, so holding ``scan_en`` would
-leave every flop behind a gate of the clock-gated block without a clock.
-With ``scan_en`` timed, every scan flop is clocked, and both inputs of its
-scan multiplexer (SI and D) are timed at the shift clock, which covers the
-shift paths. The 1 ns minimum asks the tester to hold ``scan_en`` for 1 ns
-after a shift clock edge. A chip that merges these constraints into its own
-shift mode should time ``scan_en`` in the same way. The own check
+the SE pin of every scan flop at 1, so that each flop takes SI, but not
+``scan_en`` itself. ``scan_en`` also drives the test enable of every clock
+gate, and OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, so holding the port would leave every flop behind a
+gate of the clock-gated block without a clock. ``scan_en`` keeps the 4 ns
+budget of the other shift-mode inputs, which times the gates' test enables.
+A chip that merges these constraints into its own shift mode should hold
+the flops' SE pins rather than ``scan_en``. The own check
 ``check-endpoints`` (``checks/layout.mk``) reads both SDC files on the
 block's database and fails on any unconstrained endpoint or unclocked
 register clock pin.

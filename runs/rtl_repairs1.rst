@@ -106,12 +106,23 @@ unraised signal fit (``--corrupt wire_rc``) and an unraised clock fit
 The shift SDC held ``scan_en`` at 1, and OpenSTA passes no clock edge
 through a clock gate whose test enable is held at 1, so the 20,479 gated
 flops of the clock-gated block had no clock in shift mode. The SDC now
-times ``scan_en`` as an input (4 ns maximum and 1 ns minimum delay on
-``dma_clk``). A false path from ``scan_en`` was tried first and left the
-29,557 SE pins unconstrained. The new own check ``check-endpoints`` reads
-both SDC files on a database and counts unconstrained endpoints and
-unclocked register clock pins. The results on the placed CI block
-(``lp_ci``, ``3_3_place_gp.odb``) are listed below.
+holds the SE pin of each of the 29,027 scan flops at 1 and leaves
+``scan_en`` as an input with the 4 ns budget of the other shift-mode
+inputs, which times the 530 clock gates' test enables. Two other forms
+were tried first. A false path from ``scan_en`` left the 29,557 SE pins
+unconstrained. An input delay on ``scan_en`` with a minimum of 1 ns broke
+the specification's port budget (minimum at most 0, in ``signoff
+--early``), and with a minimum of 0 the flops' SE pins missed hold by up to
+7.6 ps (``lp``) and 74.7 ps (``base``) at FF on the tree stage's databases
+with placement parasitics, since ``scan_en`` is not timed in the flow. With
+the SE pins held, the worst hold on a gate's test enable was +89.0 ps at
+FF on ``lp/4_cts.odb``, and ``signoff run --early`` on the placed CI block
+passed sdc, constrained and exceptions.
+
+The new own check ``check-endpoints`` reads both SDC files on a database
+and counts unconstrained endpoints and unclocked register clock pins. The
+results on the placed CI block (``lp_ci``, ``3_3_place_gp.odb``) are
+listed below.
 
 .. table:: Endpoint check on the placed clock-gated block
 

@@ -55,12 +55,17 @@ set_output_delay {*}[at_mean_arrival apb_clk] -min 0    $apb_outputs
 # Scan enable
 # ------------------------------------------------------------------------------
 
-# scan_en is timed as an input rather than held at 1 by case analysis.
-# Every clock gate's test enable is driven by scan_en, and OpenSTA passes no
-# clock edge through a clock gate whose test enable is held at 1, which
-# would leave every gated flop unclocked. Both inputs of each scan flop's
-# mux, SI and D, are then timed at the shift clock. The tester holds scan_en
-# for at least 1 ns after a shift clock edge.
+# Every scan flop's SE pin is held at 1, so it takes SI, but scan_en itself
+# is not. It also drives every clock gate's test enable, and OpenSTA passes
+# no clock edge through a clock gate whose test enable is held at 1, which
+# would leave every gated flop unclocked. scan_en keeps the 4 ns budget of
+# the other shift-mode inputs for the clock gates.
+set scan_selects {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
+  lappend scan_selects "[get_full_name $flop]/SE"
+}
+set_case_analysis 1 [get_pins $scan_selects]
+
 set scan_enable [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival dma_clk] -max 4000 $scan_enable
-set_input_delay {*}[at_mean_arrival dma_clk] -min 1000 $scan_enable
+set_input_delay {*}[at_mean_arrival dma_clk] -min 0    $scan_enable

@@ -22,8 +22,9 @@ an open message, and a DATA packet of LENGTH 0 passed without a
 translation. Each has a test in the top-level bench or a unit bench that
 fails on the RTL before the repair and passes after it. The same commit
 raises both `set_wire_rc` fits of the updated kit and the tree stage's
-clock wire fit, and the shift SDC now times `scan_en` as an input so that
-every gated flop is clocked in OpenSTA, with an own check
+clock wire fit, and the shift SDC now holds the scan flops' SE pins
+instead of `scan_en`, so that every gated flop is clocked in OpenSTA, with
+an own check
 (`check-endpoints`) that fails on any unconstrained endpoint.
 
 Status: not signed off. Every database handed off (the frozen block
@@ -295,9 +296,6 @@ Open:
 - The reference model accepts, as an option, a record for a message that a
   SEQUENCE drop ends, where the interface specification gives none, so the
   bench passes either result there.
-- The shift SDC asks the tester to hold `scan_en` for 1 ns after each shift
-  clock edge (its minimum input delay); the integration notes, section 6,
-  say so.
 - `check-endpoints` has been run on the placed clock-gated block only, not
   yet on a routed database.
 - `make signoff` has not been run as one command from a clean checkout
