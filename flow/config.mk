@@ -143,6 +143,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(KITE_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KITE_FLOW)/scripts/grt_post.tcl
 
+# Early clock leaves are delayed a branch at a time (skew_balance.tcl). Leaf
+# by leaf, each round's global route moved the latest leaves, and dma_clk
+# ended at 77.1 ps of spread after 8,777 delay buffers in six rounds.
+export KITE_SKEW_SUBTREES = 1
+
 # ------------------------------------------------------------------------------
 # Final report and GDS
 # ------------------------------------------------------------------------------
