@@ -136,3 +136,83 @@ listed below.
    ===================================  ==============  ================  ======
 
 The check has not yet been run on a routed database.
+
+5. New layouts of the repaired RTL
+==================================
+
+Both chains were built from synthesis on this machine (15 cores, 47 GB
+with a 48 GB swap file) from an empty build folder, from commit 698d8ae
+with 8 threads, side by side up to the tree stage and then with one
+detailed route at a time. Two inputs changed on the way. The stage stamps
+now hash only the SDC files that the flow reads (commit 3eaf8b1), and the
+stamps of the running build were rewritten by that rule after each was
+checked against the old one, since no stage reads the shift SDC. The
+frozen block's global route was stopped after its leaf-by-leaf balancing
+left dma_clk at 77.1 ps of spread with 8,777 delay buffers, and ran again
+with the balancing by branch (commit 2ef6124). The clock-gated block
+already balanced by branch, so its route stage ran once. The stage times
+(``python3 scripts/flow/stage_times.py lp`` and ``base``) are listed below.
+
+.. table:: Stage times of the new layouts, 8 threads
+
+   ==============  ====================  ================================
+   Stage           Clock-gated (``lp``)  Frozen block (``base``)
+   ==============  ====================  ================================
+   Synthesis       228 s                 305 s
+   Floorplan       162 s                 175 s
+   Placement       669 s                 969 s
+   Tree            1,066 s               873 s
+   Global route    3,360 s               3,189 s (second run)
+   Detailed route  8,206 s, 48.7 GB      started 19:08, not finished here
+   Final report    763 s                 not reached
+   ==============  ====================  ================================
+
+The clock-gated block routed with 0 violations (47,109, 6,961, 4,733,
+141, 3, 0 by pass). Its figures at each step are listed below with those
+of run lp_build2, the same flow on the RTL before the repairs with 12
+threads in the route (``runs/lp_build2.rst``).
+
+.. table:: Clock-gated block, repaired RTL against lp_build2
+
+   ====================================  ====================  ====================
+   Figure                                ``lp``, repaired RTL  lp_build2
+   ====================================  ====================  ====================
+   Hold buffers, tree stage              13,331                14,244
+   dma_clk spread after balancing, SS    51.9 ps, 257 buffers  52.0 ps, 385 buffers
+   link_clk spread after balancing, SS   44.0 ps, 22 buffers   39.6 ps, 51 buffers
+   Hold buffers, global route            1,631                 1,749
+   Setup, hold after global route        +35.4, +15.0 ps       +30.1, +7.4 ps
+   Detailed route, first pass            47,109                32,322
+   Detailed route time                   137 min (8 threads)   95.5 min (12 threads)
+   Setup at SS, generated rules          -0.6 ps (report)      -6.5 ps (signoff)
+   Hold at FF, generated rules           -2.8 ps (report)      +3.8 ps (signoff)
+   Static drop                           1.51% (report)        passed (signoff)
+   Cell area, utilization                28,140 um2, 49%       not recorded
+   ====================================  ====================  ====================
+
+The final report now extracts with the generated rules of the updated
+kit, as ``signoff`` does; lp_build2's own final report used the stock
+rules, so its ``signoff`` figures stand in the table.
+Its worst setup path runs from ``u_rx_mover/u_retire/update_select_q[42]``
+to ``message_address_q[554]`` (-0.6 ps, one endpoint), and its worst hold
+path from ``u_xlate/tag_q[151]`` to ``u_rx_mover/slot_page_q[296]`` (-2.8
+ps, two endpoints, -5.2 ps in all). The block therefore needs a closing
+round on the routed database before its whole ``signoff`` run, as
+lp_build2 did. The endpoint check passed both modes on the routed
+``lp/6_final.odb`` (0 unconstrained endpoints, 0 of 29,076 register clock
+pins unclocked).
+
+The frozen block's second global route balanced dma_clk to 49.0 ps with
+205 delay buffers and link_clk to 39.7 ps with 32, inserted 9,088 hold
+buffers at the tree stage and 367 after global routing, and read setup
++9.9 ps and hold +7.1 ps after its repairs. Its detailed route started at
+19:08 and had not ended when these figures were written.
+
+.. figure:: images/lp3_layout.png
+
+   Routed layout of the clock-gated block on the repaired RTL
+   (``lp/6_final.odb``, ``make -f flow/lp.mk finish-lp``).
+
+.. figure:: images/lp3_congestion.png
+
+   Its routing congestion.

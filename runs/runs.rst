@@ -61,6 +61,9 @@ violation count after its last pass.
    lp (build 2)      generated rules       routed      -6.5       -6.5      +6.0    0         0    28,207      lp_eco1.rst
    lp_eco            closing ECO           routed      +33.5      0         +5.4    0         0    28,209      lp_eco1.rst
    lp_eco_gate       clock gates ICGx4     routed      +29.2      0         +5.3    0         0    28,209      lp_eco1.rst
+   lp (build 3)      repaired RTL          global      +35.4      0         +15.0   0                          rtl_repairs1.rst
+   lp (build 3)      repaired RTL          routed      -0.6       -0.6      -2.8    0         0    28,140      rtl_repairs1.rst
+   base (build 8)    repaired RTL          global      +9.9       0         +7.1    0                          rtl_repairs1.rst
    closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
    route-trial       as place-base3        CTS         -47.7      -3404     +11.5                              route_trial.rst
    route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst
@@ -113,13 +116,13 @@ Whole ``signoff`` runs with ``--record`` of the clock-gated block
 
 .. table:: Release 1.1 sign-off runs
 
-   ==========  ==========  ========  ==============  ======  ======  ========  ========  ===================
-   Run         Block       Commit    Verdict         Setup   Hold    Drop      Power     Record
-   ==========  ==========  ========  ==============  ======  ======  ========  ========  ===================
-   lp_build2   lp          10305b8   SIGNOFF FAIL    -6.5    +3.8    passed    144.3 mW  lp_build2.rst
-   lp_eco      lp_eco      5f9215d   SIGNOFF FAIL    +33.5   +3.3    1.59%     144.3 mW  lp_eco1.rst
-   lp_gate     lp_eco_gate 1ecbc5c   SIGNOFF PASS    +29.2   +4.7    1.59%     144.3 mW  lp_eco1.rst
-   ==========  ==========  ========  ==============  ======  ======  ========  ========  ===================
+   ==========  ===========  ========  ==============  ======  ======  ========  ========  ===================
+   Run         Block        Commit    Verdict         Setup   Hold    Drop      Power     Record
+   ==========  ===========  ========  ==============  ======  ======  ========  ========  ===================
+   lp_build2   lp           10305b8   SIGNOFF FAIL    -6.5    +3.8    passed    144.3 mW  lp_build2.rst
+   lp_eco      lp_eco       5f9215d   SIGNOFF FAIL    +33.5   +3.3    1.59%     144.3 mW  lp_eco1.rst
+   lp_gate     lp_eco_gate  1ecbc5c   SIGNOFF PASS    +29.2   +4.7    1.59%     144.3 mW  lp_eco1.rst
+   ==========  ===========  ========  ==============  ======  ======  ========  ========  ===================
 
 The first failed slack, electrical and goals; the second failed only the
 clock slew at TT, 60.017 ps on one pin against 60 ps; the third passed
