@@ -30,9 +30,14 @@ an own check
 Status: not signed off. Every database handed off (the frozen block
 `base_skew`, its kit-update ECO `eco_setup` and release 1.1's
 `lp_eco_gate`) must be built again from the repaired RTL and judged by a
-whole `signoff` run with `--record`. That rebuild has started (section 5
-of `runs/rtl_repairs1.rst` gives the stages reached) and no block of the
-repaired RTL has been routed or judged yet. `tb/pending` holds one row,
+whole `signoff` run with `--record`. That rebuild has started from an
+empty build folder (`runs/rtl_repairs1.rst`, section 5). The clock-gated
+block `lp` is routed with 0 violations, and its final report reads setup
+-0.6 ps at SS and hold -2.8 ps at FF with the generated rules, so it
+needs its closing round (`make -f flow/lp.mk eco-lp`) before a whole
+`signoff` run. The frozen block `base` is through global routing (setup
++9.9 ps, hold +7.1 ps) and in detailed routing. No block of the repaired
+RTL has had a whole `signoff` run yet. `tb/pending` holds one row,
 `*`, so every check of every block stays open until then. The two
 releases described below, and every figure in their tables, are of the
 RTL before the repairs, and the blocks handed off with them carry the
@@ -71,8 +76,10 @@ that, variant `lp_eco_gate` (`runs/lp_eco1.rst`, section 8), which is the
 block handed off. Its sign-off configuration is `signoff/kite_dma_lp.toml`
 (block `kite_dma_lp`), and `make signoff-lp` builds it from synthesis
 through both ECOs, its views, its whole `signoff` run and its own checks,
-without the release 1.0 chain. Release 1.0 is unchanged and `make signoff`
-still builds it.
+without the release 1.0 chain. `make signoff` builds the release 1.0
+chain, now from the repaired RTL and with the clock leaves balanced by
+branch (`KITE_SKEW_SUBTREES` in `flow/config.mk`), since the leaf-by-leaf
+balancing did not converge on the repaired RTL's tree.
 
 Release 1.1 is the design and flow of commit 1ecbc5c, which the whole
 run below judged; the commits after it add that run's records and notes.
@@ -376,11 +383,7 @@ Open in release 1.1:
   picks its gates by the slew at SS in the flow (75 ps or more, taken as
   about 55 ps at TT by the ratio of 0.73 read on `lp_eco`), and the
   routes of the clock nets may differ in such a rebuild; on `lp_eco` all 28
-  register clock pins at 75 ps or more hung on the three gates taken up. `make signoff` of
-  release 1.0 was not run again in this build; its behaviour is
-  unchanged, but the edits to `cts_post.tcl`, `grt_post.tcl` and
-  `skew_balance.tcl` change the stamps of its tree and route stages, so a
-  kept release 1.0 build reruns from the tree stage.
+  register clock pins at 75 ps or more hung on the three gates taken up.
 
 ## Building and testing
 
