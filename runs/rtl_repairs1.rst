@@ -196,9 +196,25 @@ rules, so its ``signoff`` figures stand in the table.
 Its worst setup path runs from ``u_rx_mover/u_retire/update_select_q[42]``
 to ``message_address_q[554]`` (-0.6 ps, one endpoint), and its worst hold
 path from ``u_xlate/tag_q[151]`` to ``u_rx_mover/slot_page_q[296]`` (-2.8
-ps, two endpoints, -5.2 ps in all). The block therefore needs a closing
-round on the routed database before its whole ``signoff`` run, as
-lp_build2 did. The endpoint check passed both modes on the routed
+ps, two endpoints, -5.2 ps in all). A partial ``signoff`` run on the same database (``signoff run
+signoff/kite_dma_lp.toml -D final=lp --only
+corners,parasitics,slack,clocks,electrical -j 2 --out
+build/signoff/lp3_timing``, commit bcb1daf, beside the frozen block's
+detailed route) read the same figures and passed corners, parasitics and
+electrical (13 of 13). Its slack group failed 3 of 45 items, as listed
+below.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000648 ns, u_rx_mover/u_retire/update_select_q[42]$_SDFF_PN0_/QN
+        to u_rx_mover/u_retire/message_address_q[554]$_DFFE_PP_/D; 1 of 62411 endpoints miss
+   fail hold/func/FF: -0.002795 ns, u_xlate/tag_q[151]$_DFF_P_/QN
+        to u_rx_mover/slot_page_q[296]$_DFFE_PP_/SI; 2 of 62364 endpoints miss
+   fail hold/shift/FF: -0.002795 ns, the same path; 2 of 65514 endpoints miss
+
+The block therefore needs a closing round on the routed database before
+its whole ``signoff`` run, as lp_build2 did; ``eco_close.tcl`` repairs
+setup by threshold-voltage swaps and hold where an endpoint misses. The endpoint check passed both modes on the routed
 ``lp/6_final.odb`` (0 unconstrained endpoints, 0 of 29,076 register clock
 pins unclocked).
 
