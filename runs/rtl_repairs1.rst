@@ -201,8 +201,9 @@ signoff/kite_dma_lp.toml -D final=lp --only
 corners,parasitics,slack,clocks,electrical -j 2 --out
 build/signoff/lp3_timing``, commit bcb1daf, beside the frozen block's
 detailed route) read the same figures and passed corners, parasitics and
-electrical (13 of 13). Its slack group failed 3 of 45 items, as listed
-below.
+electrical (13 of 13). Its clocks group had not ended after 68 minutes,
+when this record was written. Its slack group failed 3 of 45 items, as
+listed below.
 
 .. code-block:: text
 

@@ -35,7 +35,8 @@ empty build folder (`runs/rtl_repairs1.rst`, section 5). The clock-gated
 block `lp` is routed with 0 violations, and its final report reads setup
 -0.6 ps at SS and hold -2.8 ps at FF with the generated rules, so it
 needs its closing round (`make -f flow/lp.mk eco-lp`) before a whole
-`signoff` run. The frozen block `base` is through global routing (setup
+`signoff` run. A partial `signoff` run on it read the same slack and
+passed corners, parasitics and electrical. The frozen block `base` is through global routing (setup
 +9.9 ps, hold +7.1 ps) and in detailed routing. No block of the repaired
 RTL has had a whole `signoff` run yet. `tb/pending` holds one row,
 `*`, so every check of every block stays open until then. The two
