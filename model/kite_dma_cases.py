@@ -241,7 +241,9 @@ class Case:
                   segments[1][0], segments[1][1], packet.data_domain & 0xF)
 
     def expect_record(self, record):
-        flags = int(record.optional) | (int(record.any_status) << 1) | (int(record.any_bytes) << 2)
+        # Flag bit 0 (record optional) and bit 1 (any STATUS) stay clear: every
+        # record the model expects is required, with its STATUS
+        flags = int(record.any_bytes) << 2
         slot = record.slot - self.views.get(record.ring, 0) if record.slot >= 0 and record.kind == 0 else 0xFFFF
         self.emit("rec", record.ring, slot, record.status, record.peer, record.kind, record.byte_count,
                   record.address, record.sequence, flags, record.message)
@@ -857,6 +859,18 @@ def case_errors(seed=15):
     case.wait(200)
     case.send(sender.packet(base + 0xD00, 0, FLAG_LAST))
     case.idle()
+
+    # Messages cut after a write error, by a FIRST and by a lost packet: the
+    # message that follows each ends OK
+    case.send(sender.packet(base + PAGE_BYTES + 0x900, 64, FLAG_FIRST))
+    case.send(sender.packet(base + 0xE40, 32, FLAG_FIRST))
+    case.send(sender.packet(base + 0xE60, 32, FLAG_LAST))
+    case.send(sender.packet(base + 2 * PAGE_BYTES + 0xA00, 64, FLAG_FIRST))
+    sender.packet(base + 2 * PAGE_BYTES + 0xA40, 32, 0)  # lost on the way, never sent
+    case.send(sender.packet(base + 2 * PAGE_BYTES + 0xA60, 32, FLAG_LAST))
+    case.send(sender.packet(base + 0xEC0, 32, FLAG_FIRST | FLAG_LAST))
+    case.idle()
+    case.counters()
     case.clear_faults()
 
     # Malformed packets between messages of pair 1 to 4
@@ -1104,6 +1118,30 @@ def case_sequence(seed=16):
     case.idle()
     case.counters()
     case.consumers([5])
+
+    # A FIRST while a message of pair 5 to 3 is open ends that message without
+    # a record, with packets of pair 4 to 3 between the steps. A one-packet
+    # message then cuts the next one, and the LAST after it joins no message.
+    sender = case.sender(5, 3)
+    other = case.sender(4, 3)
+    case.send(sender.packet(base + 0x2C00, 64, FLAG_FIRST))
+    case.send(other.packet(base + 0x2E00, 32, FLAG_FIRST))
+    case.send(sender.packet(base + 0x2C40, 64, 0))
+    case.send(sender.packet(base + 0x2D10, 80, FLAG_FIRST))
+    case.send(other.packet(base + 0x2E20, 32, FLAG_LAST))
+    case.send(sender.packet(base + 0x2D60, 40, FLAG_LAST))
+    case.send(sender.packet(base + 0x2F00, 64, FLAG_FIRST))
+    case.send(sender.packet(base + 0x2F50, 24, FLAG_FIRST | FLAG_LAST))
+    case.send(sender.packet(base + 0x2F80, 32, FLAG_LAST))
+    case.idle()
+
+    # The same with single-beat packets back to back on one pair
+    for number, flags in enumerate((FLAG_FIRST, FLAG_FIRST, 0, FLAG_FIRST, FLAG_LAST)):
+        case.send(sender.packet(base + 0x3010 + 0x40 * number, 16, flags))
+    case.send_message(5, 3, base + 0x3400, 100)
+    case.idle()
+    case.counters()
+    case.consumers([7])
 
     # Transmit side: every pair starts with RESTART and counts from 0
     descriptors = []

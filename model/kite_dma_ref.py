@@ -141,8 +141,6 @@ class Record:
     sequence: int = 0
     cookie: int = 0
     slot: int = -1
-    optional: bool = False
-    any_status: bool = False
     any_bytes: bool = False
     message: int = 0
 
@@ -541,10 +539,8 @@ class KiteDma:
             state.waiting = True
             state.synchronized = True
             state.expected = (packet.sequence + 1) & 0xFFFF
-            if state.message is not None:
-                state.message["abandoned"] = True
-                records.append(self.abandoned(state.message, packet))
-                state.message = None
+            # The open message ends without a record
+            state.message = None
             return writes, self.place(records)
         if not accepted and not packet.restart:
             self.drop_sequence += 1
@@ -553,9 +549,8 @@ class KiteDma:
         if not accepted:
             return writes, self.place(records)
 
+        # A FIRST ends any open message of the pair without a record
         if packet.first:
-            if state.message is not None:
-                records.append(self.abandoned(state.message, packet))
             self.messages += 1
             state.message = dict(address=packet.address, status=STATUS_OK, bytes=0, any_bytes=False,
                                  number=self.messages)
@@ -591,19 +586,9 @@ class KiteDma:
             state.message = None
         return writes, self.place(records)
 
-    def abandoned(self, message, packet):
-        """A message cut by a lost packet has no record of its own by the specification; the
-        record is allowed but not required, with any status."""
-        return Record(ring=2 * packet.dest + 1, status=0, peer=packet.source, kind=KIND_RECEIVE,
-                      byte_count=message["bytes"], address=message["address"], optional=True,
-                      any_status=True, any_bytes=True)
-
     def place(self, records):
         placed = []
         for record in records:
-            if record.optional:
-                placed.append(record)
-                continue
             result = self.receive_record(record)
             if result is not None:
                 placed.append(result)
@@ -718,6 +703,21 @@ def self_test():
         results.append((len(writes), [(record.kind, record.status) for record in records]))
     check("message ends", results, [(1, [(1, STATUS_OK)]), (1, []), (0, [(2, STATUS_MALFORMED)]), (0, []),
                                      (1, []), (0, []), (0, [])])
+
+    # A FIRST on an open message and a SEQUENCE drop end it without a record
+    model = KiteDma()
+    model.fabric.write(model.window_entry_address(6, 0x5), window_entry(0x5, 0x99).to_bytes(8, "little"))
+    model.rings[7].producer = 3
+    results = []
+    for flags, sequence in ((FLAG_RESTART | FLAG_FIRST, 0), (FLAG_FIRST, 1), (FLAG_LAST, 2), (FLAG_FIRST, 3),
+                            (0, 5), (FLAG_LAST, 6), (FLAG_FIRST | FLAG_LAST, 7)):
+        writes, records = model.receive(Packet(TYPE_DATA, flags, 6, 3, 32, sequence, 0x5000 + 0x40 * sequence))
+        results.append((len(writes), [(record.kind, record.status, record.byte_count, record.address)
+                                      for record in records]))
+    check("open message cut", results, [(1, []), (1, []), (1, [(1, STATUS_OK, 64, 0x5040)]), (1, []),
+                                        (0, [(2, STATUS_SEQUENCE, 0, 0x5140)]), (0, []),
+                                        (1, [(1, STATUS_OK, 32, 0x51C0)])])
+    check("open message cut drops", model.drop_sequence, 2)
 
     # A DATA packet of LENGTH 0 needs write permission
     model = KiteDma()
