@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
         eco-hold eco-vt eco-slew eco-skew views ci-place signoff signoff-run signoff-function checks clean \
         eco-kit signoff-eco signoff-eco-run checks-eco views-frozen views-eco \
-        synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-lp eco-gate-lp views-lp checks-lp signoff-lp signoff-lp-run
+        synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-swap-lp eco-lp eco-gate-lp views-lp checks-lp signoff-lp signoff-lp-run
 
 all: views
 
@@ -107,11 +107,10 @@ signoff-eco-run:
 # ----------------------------------------------------------------------------
 
 # Built from synthesis in the variant lp by flow/lp.mk, with no stage of the
-# release 1.0 chain, then closed by one ECO round on the routed database
-# (variant lp_eco) and by the clock gate ECO on it (variant lp_eco_gate,
-# which the views, the own checks and the sign-off judge); each stage
-# resumes from the last one saved.
-synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-lp eco-gate-lp views-lp checks-lp:
+# release 1.0 chain, then closed by threshold-voltage swaps on the routed
+# database with every wire kept (variant lp_swap, which the views, the own
+# checks and the sign-off judge); each stage resumes from the last one saved.
+synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-swap-lp eco-lp eco-gate-lp views-lp checks-lp:
 	$(MAKE) -f flow/lp.mk $@ NUM_CORES=8
 
 signoff-lp: views-lp

@@ -250,6 +250,49 @@ eco-close: finish
 	echo "$$hash" > $(CLOSE_STAMP)
 
 # ------------------------------------------------------------------------------
+# Closing setup and hold ECO by threshold-voltage swaps, wires kept
+# ------------------------------------------------------------------------------
+
+# The last setup and hold misses of the routed FLOW_VARIANT are mended by
+# swapping cells to another flavour of the same footprint with its extracted
+# parasitics (flow/scripts/eco_swap.tcl): faster cells for setup, slower
+# ones for hold. eco_swap_apply.tcl then makes the swaps on the routed
+# database by odb alone, so every wire stays as routed and no detailed route
+# runs. The result, FLOW_VARIANT_swap, gets ORFS's final report, extraction
+# and GDS, and reruns only when the content of its inputs changed.
+SWAP_VARIANT      = $(FLOW_VARIANT)_swap
+SWAP_RESULTS      = $(KITE_WORK)/results/asap7/kite_dma/$(SWAP_VARIANT)
+SWAP_STAMP        = $(SWAP_RESULTS)/eco_swap.stamp
+KITE_SWAP_SETUP  ?= 15
+KITE_SWAP_HOLD   ?= 3
+SWAP_INPUTS_HASH  = { cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc; \
+                    $(SPEF_CONTENT) $(RESULTS)/6_final.spef; \
+                    cat $(KITE_ROOT)/flow/scripts/eco_swap.tcl $(KITE_ROOT)/flow/scripts/eco_swap_apply.tcl \
+                    $(KITE_ROOT)/eco/eco_common.tcl; } | sha1sum | cut -c1-40; \
+                    echo setup=$(KITE_SWAP_SETUP) hold=$(KITE_SWAP_HOLD)
+
+.PHONY: eco-swap
+eco-swap: finish
+	@mkdir -p $(SWAP_RESULTS)
+	@hash="$$($(SWAP_INPUTS_HASH))"; \
+	if [ -f $(SWAP_STAMP) ] && [ -f $(SWAP_RESULTS)/6_final.gds ] && \
+	   [ "$$hash" = "$$(cat $(SWAP_STAMP))" ]; then \
+	  echo "eco-swap: inputs unchanged, $(SWAP_VARIANT) kept"; exit 0; fi; \
+	rm -f $(SWAP_STAMP) $(SWAP_RESULTS)/5_* $(SWAP_RESULTS)/6_* $(SWAP_RESULTS)/swaps.txt; \
+	cp $(RESULTS)/6_1_fill.odb $(SWAP_RESULTS)/5_route.odb && \
+	cp $(RESULTS)/6_1_fill.sdc $(SWAP_RESULTS)/5_route.sdc && \
+	$(ORFS) FLOW_VARIANT=$(SWAP_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_swap.tcl \
+	    RUN_LOG_NAME_STEM=5_9_eco_swap KITE_BASE_RESULTS=$(RESULTS) KITE_ROOT=$(KITE_ROOT) \
+	    KITE_SETUP_MARGIN=$(KITE_SWAP_SETUP) KITE_HOLD_MARGIN=$(KITE_SWAP_HOLD) \
+	    KITE_SWAP_LIST=$(SWAP_RESULTS)/swaps.txt && \
+	$(ORFS) FLOW_VARIANT=$(SWAP_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_swap_apply.tcl \
+	    RUN_LOG_NAME_STEM=5_9_swap_apply KITE_SWAP_LIST=$(SWAP_RESULTS)/swaps.txt && \
+	[ -f $(SWAP_RESULTS)/6_1_fill.odb ] && \
+	$(ORFS) FLOW_VARIANT=$(SWAP_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(SWAP_VARIANT) && \
+	echo "$$hash" > $(SWAP_STAMP)
+
+# ------------------------------------------------------------------------------
 # Clock pin slew ECO on the closing ECO's variant, by threshold-voltage swaps
 # ------------------------------------------------------------------------------
 

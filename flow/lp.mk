@@ -80,19 +80,18 @@ ci-checks-lp:
 # ------------------------------------------------------------------------------
 
 LP_RESULTS = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp
-LP_FINAL   = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp_eco_gate
-LP_CLOSE   = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp_eco
+LP_FINAL   = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp_swap
 LP_LOGS    = $(KITE_ROOT)/build/flow/logs/asap7/kite_dma/lp
 LP_STAGES  = 1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 LP_REPORTS = $(KITE_ROOT)/build/checks_lp
 
 .PHONY: views-lp checks-lp
 
-views-lp: eco-gate-lp
-	$(LP_MAKE) views VIEW_VARIANT=lp_eco_gate
+views-lp: eco-swap-lp
+	$(LP_MAKE) views VIEW_VARIANT=lp_swap
 
 # Scan shift, layout targets, floorplan and constrained endpoints of the routed block after its
-# closing ECO and its clock gate ECO (lp_eco_gate), with the chains checked against the clock-tree stage
+# closing swaps (lp_swap), with the chains checked against the clock-tree stage
 # that restitched them; then no banned cell at any stage, the ECO's included,
 # and the gates on scan_en
 checks-lp:
@@ -101,7 +100,7 @@ checks-lp:
 	KITE_UTILIZATION_MIN=0 $(MAKE) --no-print-directory -f $(KITE_ROOT)/checks/layout.mk checks-layout RESULTS=$(LP_FINAL) \
 	  WORK=$(KITE_ROOT)/build/checks_layout_lp REPORTS=$(LP_REPORTS) \
 	  STITCHED_ODB=$(LP_RESULTS)/4_1_cts.odb STITCH_LOG=$(LP_LOGS)/4_1_cts.log || status=1; \
-	for stage in $(addprefix $(LP_RESULTS)/,$(LP_STAGES)) $(LP_CLOSE)/6_final.odb $(LP_FINAL)/6_final.odb; do \
+	for stage in $(addprefix $(LP_RESULTS)/,$(LP_STAGES)) $(LP_FINAL)/6_final.odb; do \
 	  KITE_STAGE=$$stage KIT_DONT_USE=$(KIT_DIR)/dont_use.txt \
 	    openroad -no_init -exit $(KITE_ROOT)/scripts/checks/banned_cells.tcl 2>&1 | grep '^banned_cells'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
@@ -118,10 +117,18 @@ checks-lp:
 # Closing ECO on the routed block
 # ------------------------------------------------------------------------------
 
-# Slew with both test inputs free and setup by threshold-voltage swaps and
-# sizing, on lp's routed database with its extraction by the generated rules,
-# in the variant lp_eco (flow/scripts/eco_close.tcl); signoff/kite_dma_lp.toml
-# judges the clock gate ECO on it, lp_eco_gate (below).
+# Setup and hold by threshold-voltage swaps on lp's routed database, every
+# wire kept (flow/scripts/eco_swap.tcl), in the variant lp_swap, which the
+# views, the own checks and signoff/kite_dma_lp.toml judge
+.PHONY: eco-swap-lp
+eco-swap-lp: kit
+	$(LP_MAKE) eco-swap
+
+# The three targets below closed the block of the RTL before the repairs of
+# commit 698d8ae (runs/lp_eco1.rst, release 1.1 at commit 1ecbc5c). They are
+# not part of make signoff-lp. Slew with both test inputs free and setup by
+# threshold-voltage swaps and sizing, every signal net routed again, in the
+# variant lp_eco (flow/scripts/eco_close.tcl):
 .PHONY: eco-lp
 eco-lp: kit
 	$(LP_MAKE) eco-close

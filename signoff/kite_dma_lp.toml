@@ -9,13 +9,11 @@ patience = 4
 # The clock-gated block is synthesized, placed and routed on the updated kit
 # in the flow variant lp (make -f flow/lp.mk), from the same RTL as release
 # 1.0, with clock gates inserted at synthesis. The layout judged is lp after
-# its closing slew and setup ECO on the routed database (variant lp_eco,
-# make -f flow/lp.mk eco-lp) and its clock gate ECO, three gates of the
-# slowest register clock pins taken one size up (variant lp_eco_gate,
-# make -f flow/lp.mk eco-gate-lp).
+# its closing threshold-voltage swaps on the routed database, every wire
+# kept (variant lp_swap, make -f flow/lp.mk eco-swap-lp).
 [vars]
 variant = "lp"
-final   = "lp_eco_gate"
+final   = "lp_swap"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"
