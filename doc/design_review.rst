@@ -22,9 +22,11 @@ Bench runs are named by their ``+test=`` argument.
    ====  ============================================  ========  ============================================  ==================================
    No.   Failing case                                  Severity  Fix                                           Covered by
    ====  ============================================  ========  ============================================  ==================================
-   R1    A full receive payload at a high destination  high      Payload ends on a 32-byte destination         bench ``workload``, ``errors``
-         offset needs nine rows of an eight-row slot             boundary unless it ends the message, more
-         and overwrites the next one                             than eight rows is malformed
+   R1    A full receive payload at a high destination  high      Payload ends on a 32-byte destination         bench ``workload``, ``errors``,
+         offset needs nine rows of an eight-row slot             boundary unless it ends the message, and a    transmit unit bench
+         and overwrites the next one                             packet covers at most eight rows, so a last
+                                                                 packet that would reach a ninth row is cut
+                                                                 in two; more than eight rows is malformed
    R2    With one W beat per stream beat, record       medium    Same boundary rule gives 7 W beats per 8      bench ``workload`` (FIGURE
          writes push receive throughput below 230                stream beats                                  rx_gbps)
          Gb/s

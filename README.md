@@ -301,11 +301,10 @@ Open:
   needed on the new layouts is not known yet; `eco_slew.tcl`,
   `eco_close.tcl` and `eco_clkgate.tcl` stop with an error when they find
   nothing to repair.
-- The reference model accepts, as an option, a record for a message that a
-  SEQUENCE drop ends, where the interface specification gives none, so the
-  bench passes either result there.
-- `check-endpoints` has been run on the placed clock-gated block only, not
-  yet on a routed database.
+- `check-endpoints` has run on the placed clock-gated block and, in both
+  modes, on the routed clock-gated blocks `lp_swap` and `lp_skew_patch` of
+  the repaired RTL (`make -f flow/lp.mk checks-lp`); it has not yet run on a
+  routed frozen block of the repaired RTL.
 - `make signoff` has not been run as one command from a clean checkout
   (about 8 hours for the frozen chain, 3.5 for the kit-update ECO and 3.5
   for the two `signoff` runs, more than a session on this machine). Each of
