@@ -388,10 +388,11 @@ SKEW_VARIANT     = $(FLOW_VARIANT)_skew
 SKEW_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(SKEW_VARIANT)
 SKEW_STAMP       = $(SKEW_RESULTS)/eco_skew.stamp
 KITE_SKEW_MARGIN ?= 1.5
+KITE_SKEW_SETUP  ?= 0
 SKEW_INPUTS_HASH = { cat $(SLEW_RESULTS)/6_1_fill.odb $(SLEW_RESULTS)/6_1_fill.sdc; \
                    $(SPEF_CONTENT) $(SLEW_RESULTS)/6_final.spef; \
                    cat $(KITE_ROOT)/flow/scripts/eco_skew.tcl $(KITE_ROOT)/flow/scripts/skew_balance.tcl; } \
-                   | sha1sum | cut -c1-40; echo skew=$(KITE_SKEW_MARGIN)
+                   | sha1sum | cut -c1-40; echo skew=$(KITE_SKEW_MARGIN) setup=$(KITE_SKEW_SETUP)
 
 .PHONY: eco-skew
 eco-skew: eco-slew
@@ -405,11 +406,69 @@ eco-skew: eco-slew
 	cp $(SLEW_RESULTS)/6_1_fill.sdc $(SKEW_RESULTS)/5_route.sdc && \
 	$(ORFS) FLOW_VARIANT=$(SKEW_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_skew.tcl \
 	    RUN_LOG_NAME_STEM=5_7_eco_skew KITE_BASE_RESULTS=$(SLEW_RESULTS) \
-	    KITE_SKEW_MARGIN=$(KITE_SKEW_MARGIN) && \
+	    KITE_SKEW_MARGIN=$(KITE_SKEW_MARGIN) KITE_SKEW_SETUP_FLOOR=$(KITE_SKEW_SETUP) && \
 	[ -f $(SKEW_RESULTS)/6_1_fill.odb ] && \
 	$(ORFS) FLOW_VARIANT=$(SKEW_VARIANT) do-6_final.sdc do-6_report do-gds && \
 	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(SKEW_VARIANT) && \
 	echo "$$hash" > $(SKEW_STAMP)
+
+# ------------------------------------------------------------------------------
+# Metal patches on the routed database
+# ------------------------------------------------------------------------------
+
+# Rectangles of metal added to the wires of named nets of PATCH_BASE
+# (flow/scripts/eco_patch.py), for design rule markers that signoff's deck
+# finds and the router's rules do not: each patch is anchored on its net's own
+# shape and kept at the layer's spacing from every other net, and no other
+# wire may change. The list, KITE_PATCH_LIST, names the markers it clears.
+# The result, PATCH_VARIANT, gets ORFS's final report, extraction and GDS,
+# and reruns only when the content of its inputs changed.
+PATCH_BASE       ?= $(SKEW_VARIANT)
+PATCH_VARIANT    ?= $(PATCH_BASE)_patch
+PATCH_BASE_DIR    = $(KITE_WORK)/results/asap7/kite_dma/$(PATCH_BASE)
+PATCH_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(PATCH_VARIANT)
+PATCH_LOGS        = $(KITE_WORK)/logs/asap7/kite_dma/$(PATCH_VARIANT)
+PATCH_STAMP       = $(PATCH_RESULTS)/eco_patch.stamp
+KITE_PATCH_LIST  ?= $(KITE_ROOT)/flow/patches/$(PATCH_BASE).txt
+PATCH_INPUTS_HASH = { cat $(PATCH_BASE_DIR)/6_1_fill.odb $(PATCH_BASE_DIR)/6_1_fill.sdc \
+                    $(KITE_PATCH_LIST) $(KITE_ROOT)/flow/scripts/eco_patch.py; } | sha1sum | cut -c1-40
+
+.PHONY: eco-patch probe-patch
+eco-patch:
+	@[ -f $(PATCH_BASE_DIR)/6_1_fill.odb ] || { echo "eco-patch: no $(PATCH_BASE_DIR)/6_1_fill.odb"; exit 1; }
+	@mkdir -p $(PATCH_RESULTS) $(PATCH_LOGS)
+	@hash="$$($(PATCH_INPUTS_HASH))"; \
+	if [ -f $(PATCH_STAMP) ] && [ -f $(PATCH_RESULTS)/6_final.gds ] && \
+	   [ "$$hash" = "$$(cat $(PATCH_STAMP))" ]; then \
+	  echo "eco-patch: inputs unchanged, $(PATCH_VARIANT) kept"; exit 0; fi; \
+	rm -f $(PATCH_STAMP) $(PATCH_RESULTS)/5_* $(PATCH_RESULTS)/6_*; \
+	cp $(PATCH_BASE_DIR)/6_1_fill.odb $(PATCH_RESULTS)/5_route.odb && \
+	cp $(PATCH_BASE_DIR)/6_1_fill.sdc $(PATCH_RESULTS)/5_route.sdc && \
+	KITE_PATCH_IN=$(PATCH_RESULTS)/5_route.odb KITE_PATCH_OUT=$(PATCH_RESULTS)/6_1_fill.odb \
+	  KITE_PATCH_LIST=$(KITE_PATCH_LIST) openroad -python -no_init -exit $(KITE_ROOT)/flow/scripts/eco_patch.py \
+	  > $(PATCH_LOGS)/5_9_eco_patch.log 2>&1; status=$$?; grep '^eco_patch' $(PATCH_LOGS)/5_9_eco_patch.log; \
+	[ $$status -eq 0 ] && [ -f $(PATCH_RESULTS)/6_1_fill.odb ] && \
+	cp $(PATCH_RESULTS)/5_route.sdc $(PATCH_RESULTS)/6_1_fill.sdc && \
+	$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(PATCH_VARIANT) && \
+	echo "$$hash" > $(PATCH_STAMP)
+
+# The checks of eco_patch.py, seen to fail: an anchor off its net, a
+# rectangle that overlaps another net and one that comes under the layer's
+# spacing to another net (flow/probes/patch_*.txt) must each stop the
+# script with its own error and no database written.
+probe-patch:
+	@[ -f $(PATCH_BASE_DIR)/6_1_fill.odb ] || { echo "probe-patch: no $(PATCH_BASE_DIR)/6_1_fill.odb"; exit 1; }
+	@status=0; for probe in off_net:'lies on no' overlap:'overlaps' spacing:'under the'; do \
+	  name=$${probe%%:*}; expect=$${probe#*:}; out=/tmp/kite_probe_patch_$$$$.odb; rm -f $$out; \
+	  log=$$(KITE_PATCH_IN=$(PATCH_BASE_DIR)/6_1_fill.odb KITE_PATCH_OUT=$$out \
+	    KITE_PATCH_LIST=$(KITE_ROOT)/flow/probes/patch_$$name.txt \
+	    openroad -python -no_init -exit $(KITE_ROOT)/flow/scripts/eco_patch.py 2>&1); rc=$$?; \
+	  echo "$$log" | grep '^eco_patch' | cut -c1-200; \
+	  if [ $$rc -ne 0 ] && [ ! -f $$out ] && echo "$$log" | grep -q "$$expect"; then \
+	    echo "probe-patch: pass, $$name stopped the script"; \
+	  else echo "probe-patch: FAIL, $$name did not stop the script with '$$expect'"; status=1; fi; \
+	  rm -f $$out; done; exit $$status
 
 # Fault injection for the wire check of eco_skew.tcl: the same run on the
 # same inputs in a scratch variant, with every swap also destroying the wires

@@ -9,11 +9,12 @@ patience = 4
 # The clock-gated block is synthesized, placed and routed on the updated kit
 # in the flow variant lp (make -f flow/lp.mk), from the same RTL as release
 # 1.0, with clock gates inserted at synthesis. The layout judged is lp after
-# its closing threshold-voltage swaps on the routed database, every wire
-# kept (variant lp_swap, make -f flow/lp.mk eco-swap-lp).
+# its closing stages on the routed database, every wire kept: swaps for setup
+# and hold, swaps for clock skew and metal patches (variant lp_skew_patch,
+# make -f flow/lp.mk eco-patch-lp).
 [vars]
 variant = "lp"
-final   = "lp_swap"
+final   = "lp_skew_patch"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"

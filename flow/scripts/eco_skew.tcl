@@ -23,6 +23,11 @@ source [file join [file dirname [info script]] skew_balance.tcl]
 
 set spef   $::env(KITE_BASE_RESULTS)/6_final.spef
 set margin $::env(KITE_SKEW_MARGIN)
+# Setup that every kept swap leaves, in ps
+set setup_floor 0.0
+if {[info exists ::env(KITE_SKEW_SETUP_FLOOR)]} {
+  set setup_floor [expr {$::env(KITE_SKEW_SETUP_FLOOR) * 1e-12}]
+}
 set block  [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
@@ -153,7 +158,7 @@ foreach {clock_name limit} {link_clk 50 dma_clk 55} {
       set new_spread [kite_late_spread $clock_name]
       set setup [kite_worst_slack max]
       set hold  [kite_worst_slack min]
-      if {$new_spread < $spread - 0.05 && $setup >= 0 && $hold >= 0} {
+      if {$new_spread < $spread - 0.05 && $setup >= $setup_floor && $hold >= 0} {
         incr swaps
         set kept 1
         puts [format "eco_skew: %s %s %s -> %s, late spread %.1f -> %.1f ps" \
