@@ -139,3 +139,73 @@ and no database written:
    probe-patch: pass, overlap stopped the script
    eco_patch: ERROR: net23351: the rectangle (41868, 68307, 41890, 68355) lies 14.0 nm from u_tx_path/u_tx_mover/_00843_ at (41904, 68148, 41922, 68325), under the M3 spacing of 18 nm
    probe-patch: pass, spacing stopped the script
+
+6. Whole sign-off run on lp_skew_patch
+======================================
+
+``signoff run signoff/kite_dma_lp.toml --only drc -j 4 --out
+build/signoff/lp_patch_drc`` on ``lp_skew_patch`` passed drc (3 of 3
+items, the same 126 windows, 181,722 markers in the 19 rules not judged,
+as on ``lp_swap``). The whole run, ``signoff run signoff/kite_dma_lp.toml
+-j 11 --record --out build/signoff/kite_dma_lp`` at commit 0f3b417
+(4,380 s; the views ran beside it for 8 minutes), gave SIGNOFF FAIL: 27
+groups passed, frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge, and clocks failed 2 of 22 items:
+
+.. code-block:: text
+
+   FAIL  clocks       20 of 22 items passed, 4377 s
+           fail slew/func/TT: 62.283 ps (at most 60), u_rx_mover/u_retire/message_address_q[1568]$_DFFE_PP_/CLK; 2 of 29063 pins over
+           fail slew/shift/TT: 62.283 ps (at most 60), u_rx_mover/u_retire/message_address_q[1568]$_DFFE_PP_/CLK; 2 of 29063 pins over
+   SIGNOFF FAIL kite_dma_lp (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pin's leaf, ``u_rx_mover/u_retire/_14042__4``, is driven by the clock
+gate ``u_rx_mover/u_retire/_22461__4`` (ICGx3_ASAP7_75t_L, 8 registers),
+whose clock input comes from ``clkbuf_leaf_181_dma_clk``; neither is
+among the 13 buffers that ``eco-skew`` swapped, so the slew is the routed
+block's own. It is the same kind of miss as the 60.017 ps of the release
+1.1 of commit 1ecbc5c (``runs/lp_eco1.rst``, sections 7 and 8): an ICGx3
+leaf, with no faster flavour allowed (SLVT gates are in the kit update's
+banned list), mended there by ICGx4 gates and a new route of every signal
+net. The figures of the run, which the record group wrote to
+``runs/signoff.csv`` in place of those of ``lp_eco_gate``:
+
+.. table:: Whole run on lp_skew_patch
+
+   ========================================  ========================================
+   Figure                                    ``signoff``
+   ========================================  ========================================
+   Setup at SS, func                         +20.8 ps (goal at least +10: passed)
+   Hold, worst corner                        +3.8 ps at FF (SS +15.3, TT +9.8)
+   Power in the workload run                 144.1 mW (clock 19.9, sequential 18.5,
+                                             combinational 20.8, macros 84.9,
+                                             leakage 2.0 within them)
+   Static drop                               1.68% (11.8 mV) on VSS, 1.45% on VDD
+   Clock slew at TT                          62.3 ps (limit 60): failed
+   Throughput, lookups, pass-through         230.0 and 230.4 Gb/s, 1.000, 2 cycles
+   Cell area (``signoff``'s figure)            21,305 um2
+   Wire length                               1,167,793 um
+   ========================================  ========================================
+
+7. Frozen block: global route, and a detailed route stopped
+===========================================================
+
+The frozen block ``base`` was built again from an empty build folder on
+the same machine with 8 threads (build 9): synthesis 197 s, floorplan
+116 s, placement 716 s, tree 686 s with 9,088 hold buffers, and global
+route 2,339 s with 367 hold buffers, setup +9.9 ps and hold +7.1 ps after
+its repairs, the same figures as build 8. The synthesis log of this build
+was later overwritten by an ORFS synthesis that a new checkout's file
+dates started and that was stopped within a minute; the netlist
+``1_2_yosys.v`` was not rewritten, and the times above are those read
+from the build's logs before that.
+
+Its detailed route (ORFS ``route`` on the kept global route, 8 threads)
+started at 01:43 beside the closing stages of section 4 and 5, the own
+checks, the views and a drc run of ``lp_skew_patch``. Its first pass ended
+with 58,609 violations after about an hour (release 1.0's first pass:
+58,864). It was stopped at 03:11, half-way through its second pass, with
+the router at 42 to 45 GB resident and up to 23 GB of the machine in swap:
+the other runs and the router were swapping each other, and the whole
+``signoff`` run of section 6 needs the memory. The route is to run again
+alone.

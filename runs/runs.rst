@@ -64,6 +64,13 @@ violation count after its last pass.
    lp (build 3)      repaired RTL          global      +35.4      0         +15.0   0                          rtl_repairs1.rst
    lp (build 3)      repaired RTL          routed      -0.6       -0.6      -2.8    0         0    28,140      rtl_repairs1.rst
    base (build 8)    repaired RTL          global      +9.9       0         +7.1    0                          rtl_repairs1.rst
+   lp (build 4)      repaired RTL          global      +35.4      0         +15.0   0                          rtl_repairs2.rst
+   lp (build 4)      repaired RTL          routed      -5.3       -6.4      -3.5    0         0    28,140      rtl_repairs2.rst
+   lp_swap           setup, hold swaps     routed      +20.8      0         +3.8    0         0    28,140      rtl_repairs2.rst
+   lp_skew           clock leaf swaps      routed      +20.8      0         +3.8    0         0    28,140      rtl_repairs2.rst
+   lp_skew_patch     M3 patch              routed      +20.8      0         +3.8    0         0    28,140      rtl_repairs2.rst
+   base (build 9)    repaired RTL          global      +9.9       0         +7.1    0                          rtl_repairs2.rst
+   base (build 9)    repaired RTL          DR stopped                                                          rtl_repairs2.rst
    closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
    route-trial       as place-base3        CTS         -47.7      -3404     +11.5                              route_trial.rst
    route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst

@@ -40,16 +40,16 @@ kite_dma_lp,bench_lookups_per_cycle,1
 kite_dma_lp,bench_rx_gbps,230.4
 kite_dma_lp,bench_tunnel_latency_cycles,2
 kite_dma_lp,bench_tx_gbps,230
-kite_dma_lp,cell_area_um2,21374.1
+kite_dma_lp,cell_area_um2,21304.9
 kite_dma_lp,core_area_um2,57831.3
 kite_dma_lp,die_area_um2,58943.9
 kite_dma_lp,excepted_endpoints,4126
 kite_dma_lp,exceptions,12
-kite_dma_lp,hold_slack_ns,0.004665
+kite_dma_lp,hold_slack_ns,0.003803
 kite_dma_lp,max_delays_ns,12.111
 kite_dma_lp,period_ns,1.111
-kite_dma_lp,power_mw,144.297
-kite_dma_lp,setup_slack_ns,0.02924
-kite_dma_lp,synth_cells,112542
-kite_dma_lp,timed_endpoints,127792
-kite_dma_lp,wire_length_um,1.16259e+06
+kite_dma_lp,power_mw,144.079
+kite_dma_lp,setup_slack_ns,0.020816
+kite_dma_lp,synth_cells,113354
+kite_dma_lp,timed_endpoints,130625
+kite_dma_lp,wire_length_um,1.16779e+06

@@ -27,22 +27,18 @@ instead of `scan_en`, so that every gated flop is clocked in OpenSTA, with
 an own check
 (`check-endpoints`) that fails on any unconstrained endpoint.
 
-Status: not signed off. Every database handed off (the frozen block
-`base_skew`, its kit-update ECO `eco_setup` and release 1.1's
-`lp_eco_gate`) must be built again from the repaired RTL and judged by a
-whole `signoff` run with `--record`. That rebuild has started from an
-empty build folder (`runs/rtl_repairs1.rst`, section 5). The clock-gated
-block `lp` is routed with 0 violations, and its final report reads setup
--0.6 ps at SS and hold -2.8 ps at FF with the generated rules, so it
-needs its closing round (`make -f flow/lp.mk eco-lp`) before a whole
-`signoff` run. A partial `signoff` run on it read the same slack and
-passed corners, parasitics and electrical. The frozen block `base` is through global routing (setup
-+9.9 ps, hold +7.1 ps) and in detailed routing. No block of the repaired
-RTL has had a whole `signoff` run yet. `tb/pending` holds one row,
-`*`, so every check of every block stays open until then. The two
-releases described below, and every figure in their tables, are of the
-RTL before the repairs, and the blocks handed off with them carry the
-four faults.
+Status: not signed off. Release 1.1 is built again from the repaired RTL
+(`lp_skew_patch`, `runs/rtl_repairs2.rst`); every own check passes on it,
+and its whole `signoff` run passed 27 groups and failed clocks, by 2.3 ps of
+clock slew at TT on one clock gate's leaf (Release 1.1 below). Release 1.0, the frozen block `base_skew` and its
+kit-update ECO `eco_setup`, has not been built again yet: the frozen
+block `base` of the repaired RTL is through global routing (setup +9.9
+ps, hold +7.1 ps), and its detailed route was stopped in its second pass
+to free the memory for release 1.1's sign-off run (`runs/rtl_repairs2.rst`,
+section 7). The release 1.0 blocks, and every figure of the Release 1.0,
+Status and Targets sections below, are of the RTL before the repairs, and
+they carry the four faults. `tb/pending` holds one row, `*`, which is
+locked.
 
 ## Release 1.0
 
@@ -67,96 +63,78 @@ drop, power and clock slew figures as the recorded runs.
 Release 1.1 is the clock-gated block: the RTL, outline, pins, pin order,
 modes and port budgets of release 1.0, built from synthesis on the updated
 kit (the banned cells in the dont-use list, the raised M2 to M5
-capacitance in the layer RC, and the generated extraction rules for the
-final report, the views and `signoff`), with clock gates inserted at
-synthesis on the enable groups of 8 flops or more (block specification,
-section 14). It is built in the variant `lp` (`runs/lp_build1.rst`,
-`runs/lp_build2.rst`), closed by one ECO round on the routed database,
-variant `lp_eco` (`runs/lp_eco1.rst`), and then by a clock gate ECO on
-that, variant `lp_eco_gate` (`runs/lp_eco1.rst`, section 8), which is the
-block handed off. Its sign-off configuration is `signoff/kite_dma_lp.toml`
-(block `kite_dma_lp`), and `make signoff-lp` builds it from synthesis
-through both ECOs, its views, its whole `signoff` run and its own checks,
-without the release 1.0 chain. `make signoff` builds the release 1.0
-chain, now from the repaired RTL and with the clock leaves balanced by
-branch (`KITE_SKEW_SUBTREES` in `flow/config.mk`), since the leaf-by-leaf
-balancing did not converge on the repaired RTL's tree.
+capacitance in the layer RC and the wire fits, and the generated
+extraction rules for the final report, the views and `signoff`), with
+clock gates inserted at synthesis on the enable groups of 8 flops or more
+(block specification, section 14). It is built from the repaired RTL in
+the variant `lp` (flow: `runs/lp_build1.rst`, `runs/lp_build2.rst`; this
+build: `runs/rtl_repairs2.rst`), routed with 0 violations, and then closed
+on the routed database by three stages that keep every wire: threshold-
+voltage swaps for setup and hold (`eco-swap`, variant `lp_swap`), swaps of
+clock leaf buffers for dma_clk skew, each kept only with at least 12 ps of
+setup at SS (`eco-skew`, variant `lp_skew`), and one M3 patch for a
+corner-to-corner marker of the sign-off deck (`eco-patch`, variant
+`lp_skew_patch`), which is the block handed off. Its sign-off
+configuration is `signoff/kite_dma_lp.toml` (block `kite_dma_lp`), and
+`make signoff-lp` builds it from synthesis through the three stages, its
+views, its whole `signoff` run and its own checks, without the release
+1.0 chain.
 
-Release 1.1 is the design and flow of commit 1ecbc5c, which the whole
-run below judged; the commits after it add that run's records and notes.
+Status: not signed off. The whole `signoff` run on `lp_skew_patch`
+(`signoff run signoff/kite_dma_lp.toml -j 11 --record --out
+build/signoff/kite_dma_lp`, at commit 0f3b417, 73 minutes) gave SIGNOFF
+FAIL for `kite_dma_lp`: 27 groups passed, among them slack (45 of 45:
+setup +20.8 ps at SS, hold +3.8 ps at FF), electrical, goals (8 of 8:
+power 144.1 mW against at most 150), ir (1.68% on VSS), routing, drc (after
+the M3 patch), lvs, gatesim, bench, mutants (survivor 98 only) and rtl;
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
+Clocks failed 2 of 22 items: the clock slew at TT is 62.3 ps against at
+most 60 on two register clock pins of one leaf, driven by the clock gate
+`u_rx_mover/u_retire/_22461__4` (ICGx3, 8 registers), in both modes
+(`runs/rtl_repairs2.rst`, section 6). It is the same kind of miss that
+release 1.1 of commit 1ecbc5c mended by larger gates and a new route of
+every signal net; no faster flavour of the gate is allowed. Its 18 figures
+replaced those of `lp_eco_gate` in `runs/signoff.csv`.
 
-Status: signed off. The whole `signoff` run on `lp_eco_gate` (`signoff
-run signoff/kite_dma_lp.toml -j 12 --record --out
-build/signoff/kite_dma_lp`, at commit 1ecbc5c, 96 minutes beside the
-views, the own checks and a CI run) gave SIGNOFF PASS for `kite_dma_lp`:
-28 groups passed, among them slack (45 of 45: setup +29.2 ps at SS, hold
-+4.7 ps at FF), clocks (22 of 22: clock slew 51.3 ps at TT against at most
-60), electrical, goals (8 of 8: power 144.3 mW against at most 150, setup
-+29.2 ps against at least +10), ir (1.59% on VSS), routing, drc, lvs,
-gatesim and bench; frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge. Its 18 figures replaced those of the run on `lp_eco` in
-`runs/signoff.csv`, and `tb/pending` is empty. Every own check passes on
-`lp_eco_gate` (`make -f flow/lp.mk checks-lp` at commit 1ecbc5c: scan
-shift of 19 chains through the gated clocks with order and length,
-utilization, SLVT share, skew, insertion, floorplan, no banned cell at any
-stage, every gate on `scan_en`), and `make views-lp` wrote its views to
-`build/views/lp_eco_gate`. The release run, `signoff run
-signoff/kite_dma_lp.toml -j 12 --release --out build/signoff/release_lp`
-at commit 5100f5d (95 minutes), gave SIGNOFF PASS with the release bars:
-29 groups passed, nothing open, its record group finding every main
-figure as recorded (20 of 20 items). The block has 3,328 clock gates (530 enable
-groups cloned to their leaf clusters) over 20,479 of the 29,027 scan
-flops, and its clock leaves are balanced by branch with 328 delay buffers
-instead of 1,801.
+Every own check passes on `lp_skew_patch` (`make -f flow/lp.mk checks-lp`
+at commit 0f3b417: scan shift of 19 chains through the gated clocks with
+order, length and membership of 29,027 flops, utilization, SLVT share,
+skew, insertion, floorplan, endpoints in both modes, no banned cell at any
+stage, and 3,163 clock gates with their test enable on `scan_en` over
+20,472 register clock pins), and `make views-lp` wrote its views to
+`build/views/lp_skew_patch`. The dma_clk skew passes by 0.5 ps: 54.5 ps
+against 55 ps, after 13 leaf buffers of the earliest registers were
+slowed; the latest register's leaf has no slower flavour to lose.
 
-The run on `lp_eco` before the clock gate ECO (commit 5f9215d) had failed
-only clocks: one register clock pin at 60.017 ps of slew at TT, on a leaf
-of 12 loads driven by the clock gate `u_tx_path/u_tracker/_12047_`
-(ICGx3), after the closing ECO's route had routed the clock nets again. A
-faster flavour of the buffer at the gate's input left the leaf unchanged
-(second attempt, `make -f flow/lp.mk eco-clk-lp`); SLVT gates are banned.
-The third attempt, `flow/scripts/eco_clkgate.tcl` (`make -f flow/lp.mk
-eco-gate-lp`), took the three ICGx3 gates whose leaves lay at 75 ps or
-more at SS to ICGx4 (that leaf 82.0 to 67.3 ps at SS), legalized them with
-every other cell locked and routed every signal net again (48,883 to 0 in
-81 minutes).
+The release 1.1 handed off before the repairs, `lp_eco_gate` of commit
+1ecbc5c (`runs/lp_eco1.rst`), carries the four faults. The targets that
+closed it, `eco-lp`, `eco-clk-lp` and `eco-gate-lp`, whose routes
+routed every signal net again, stay in `flow/lp.mk` outside `make
+signoff-lp`, and run at commit 1ecbc5c; the new build needed none of them.
 
-The first whole run, on `lp` before the ECO, had failed slack (-6.5 ps at
-SS on one endpoint), electrical (12 scan-enable pins of clock gates at up
-to 0.345 ns) and the setup goal. Both came from the extraction: the
-platform's configuration overwrote `RCX_RULES`, so the flow's final
-report and SPEF used the stock rules, about 10% less capacitance on M2 to
-M5 than `signoff`'s extraction with the generated rules, and read +22.9 ps
-where `signoff` read -6.5 ps. `flow/config_lp.mk` now overrides it. The
-ECO round (`flow/scripts/eco_close.tcl`, `make -f flow/lp.mk eco-lp`)
-then split the far loads of three `scan_en` nets onto three buffers
-(`flow/scripts/eco_split.tcl`), since `repair_design` judges a routed net
-by its estimate; added 6 buffers by `repair_design`; swapped 6 cells to
-SLVT for setup; and routed every signal net again from its global route
-(48,942 to 0 violations in 65 minutes), after three rounds that kept the
-other wires had stopped on DRT-1231.
+| Figure | Target | Release 1.1 (`lp_skew_patch`) | Source |
+|---|---|---|---|
+| Power in the workload run | at most 150 mW | 144.1 mW (clock 19.9, sequential 18.5, combinational 20.8, macros 84.9 with the 32 mW SRAM figures; leakage 2.0 within them) | whole run (power, goals) |
+| Setup at SS, 5% OCV, extracted (`signoff`) | at least +10 ps | +20.8 ps | whole run (slack, goals) |
+| Hold at SS, TT and FF, extracted (`signoff`) | met | +3.8 ps (FF) | whole run (slack) |
+| Data slew (`signoff`) | at most 0.32 ns | met | whole run (electrical) |
+| Static IR drop | at most 3% per rail | 1.68% (11.8 mV) on VSS, 1.45% on VDD | whole run (ir) |
+| Clock slew (`clocks`) | 60 ps at TT | 62.3 ps: failed | whole run (clocks) |
+| Throughput, lookups, pass-through latency | 230.0 Gb/s, 0.998, 2 cycles | 230.0/230.4 Gb/s, 1.000, 2 | whole run (bench) |
+| Clock skew, dma_clk and link_clk | at most 55 and 50 ps | 54.5 and 43.1 ps | own checks |
+| Insertion delay | at most 480 ps | 428.5, 385.4, 88.1 ps | own checks |
+| SLVT share | at most 35% of instances | 13.6% (17,956 of 132,057) | own checks |
+| Utilization | reported as it results | 48.7% | own checks |
+| Scan chains | 19 chains intact, as stitched | 19 of 19 (29,027 flops), shifting through the gates | own checks |
+| Banned cells | none at any stage | 0 in synthesis, floorplan, placement, tree, route and final | own checks |
+| Setup and hold at SS and FF, extracted with the generated rules (project's final report) | at least +10 ps; met | +20.8 ps; +3.8 ps (`dma_clk`) | final report of `lp_skew_patch` |
+| Cell area, utilization | 50% at the start | 28,140 um2, 49% | final report of `lp_skew_patch` |
+| Clock gates | enable groups of the power table | 3,163 driving 20,472 register clock pins | own checks |
+| Hold buffers inserted (tree stage + global route) | cut at cause | 13,331 + 1,631 (not cut) | `runs/rtl_repairs1.rst`, section 5 |
+| Detailed route: first pass, time, peak memory | lower | 47,762; 96 min at 8 threads; 46.7 GB | `runs/rtl_repairs2.rst`, section 1 |
 
-| Figure | Target | Release 1.0 ECO block (`eco_setup`) | Release 1.1 (`lp_eco_gate`) | Source of the release 1.1 figure |
-|---|---|---|---|---|
-| Power in the workload run | at most 150 mW | 179.3 mW | 144.3 mW (clock 20.3, sequential 18.4, combinational 20.7, macros 84.9 with the 32 mW SRAM figures; leakage 2.0 within them) | whole run of `lp_eco_gate` (power, goals) |
-| Setup at SS, 5% OCV, extracted (`signoff`) | at least +10 ps | +3.0 ps | +29.2 ps | whole run of `lp_eco_gate` (slack, goals) |
-| Hold at SS, TT and FF, extracted (`signoff`) | met | +10.0 ps | +4.7 ps (FF) | whole run of `lp_eco_gate` (slack) |
-| Data slew (`signoff`) | at most 0.32 ns | met | met (electrical) | whole run of `lp_eco_gate` (electrical) |
-| Static IR drop | at most 3% per rail | 1.61% | 1.59% (11.1 mV) on VSS, 1.30% on VDD | whole run of `lp_eco_gate` (ir) |
-| Clock slew (`clocks`) | 60 ps at TT | 35.2 ps | 51.3 ps | whole run of `lp_eco_gate` (clocks) |
-| Throughput, lookups, pass-through latency | 230.0 Gb/s, 0.998, 2 cycles | 230.0/230.4 Gb/s, 1.000, 2 | 230.0/230.4 Gb/s, 1.000, 2 | whole run of `lp_eco_gate` (bench) |
-| Clock skew, dma_clk and link_clk | at most 55 and 50 ps | 53.7 and 47.3 ps | 49.6 and 40.6 ps | own checks on `lp_eco_gate` |
-| Insertion delay | at most 480 ps | 414.2, 420.6, 89.1 ps | 424.2, 388.6, 88.4 ps | own checks on `lp_eco_gate` |
-| SLVT share | at most 35% of instances | 14.4% | 13.0% (17,229 of 132,515) | own checks on `lp_eco_gate` |
-| Utilization | reported as it results | 54.2% | 48.8% | own checks on `lp_eco_gate` |
-| Scan chains | 19 chains intact, as stitched | 19 of 19 | 19 of 19 (29,027 flops), shifting through the gates | own checks on `lp_eco_gate` |
-| Banned cells | none at any stage | 0 | 0 in synthesis, floorplan, placement, tree, route, final and both ECOs | own checks on `lp_eco_gate` |
-| Setup and hold at SS and FF, extracted with the generated rules (project's final report) | at least +10 ps; met | +3.0 ps; +7.2 ps | +29.2 ps; +5.3 ps (`dma_clk`) | final report of `lp_eco_gate` |
-| Cell area, utilization | 50% at the start | 31,330 um2, 54.2% | 28,209 um2, 49% | final report of `lp_eco_gate` |
-| Clock gates | enable groups of the power table | none | 3,328 (530 groups, 20,479 flops) | runs lp_build1 and lp_build2 |
-| Delay buffers on clock leaves | a few hundred | 1,801 | 328 inserted, 285 in the routed block | run lp_build2, section 3 |
-| Hold buffers inserted (tree stage + global route) | cut at cause | 10,063 + 539 | 14,244 + 1,749 (not cut) | run lp_build2, section 5 |
-| Detailed route: first pass, time, peak memory | lower | 58,864; 121 min at 8 threads; 47.8 GB | 32,322; 95.5 min at 12 threads; 46.7 GB (lp); the closing ECO's full route 48,942, 65 min, 47.8 GB; the clock gate ECO's 48,883, 81 min, 47.8 GB | run lp_build2, section 6; `runs/lp_eco1.rst`, sections 4 and 8 |
+Every figure of this table comes from the whole run at commit 0f3b417
+and the own checks and final report of `lp_skew_patch` named above.
 
 ## Status
 
@@ -296,11 +274,10 @@ Closed:
 
 Open:
 
-- The repaired RTL of commit 698d8ae is not yet laid out or signed off
-  (current state). Whether the closing ECOs of either release are still
-  needed on the new layouts is not known yet; `eco_slew.tcl`,
-  `eco_close.tcl` and `eco_clkgate.tcl` stop with an error when they find
-  nothing to repair.
+- Release 1.0 (the frozen block and its kit-update ECO) is not yet built
+  again from the repaired RTL (current state). Whether its closing ECOs
+  are still needed on the new layout is not known yet; `eco_slew.tcl`
+  stops with an error when it finds nothing to repair.
 - `check-endpoints` has run on the placed clock-gated block and, in both
   modes, on the routed clock-gated blocks `lp_swap` and `lp_skew_patch` of
   the repaired RTL (`make -f flow/lp.mk checks-lp`); it has not yet run on a
@@ -333,57 +310,48 @@ Open:
   with member names (`rtl/kite_tx_mover.sv`, line 623) and the check
   failed, as it must when it cannot run.
 
-Closed in release 1.1:
+Closed in release 1.1 (repaired RTL, `lp_skew_patch`, `runs/rtl_repairs2.rst`):
 
-- The three failing checks of the first whole run on `lp` (setup -6.5 ps
-  at SS on one endpoint, data slew on 12 clock-gate SE pins, and the
-  setup goal of +10 ps), in their second attempt: the final report's
-  extraction rules corrected, then one ECO round on the routed database
-  (`runs/lp_eco1.rst`); the whole run on `lp_eco` passed slack (+33.5 ps
-  at SS), electrical and goals. The first
-  record of the slew misses gave a wrong cause (a held `scan_en`);
-  `runs/lp_build2.rst` says so where it gave it.
-- Clock slew at TT, 60.017 ps against 60 ps on one register clock pin of
-  `lp_eco`, in its third attempt: three clock gates one size up and every
-  signal net routed again (`lp_eco_gate`, 51.3 ps in its whole run). The
-  second attempt, `make -f flow/lp.mk eco-clk-lp`, still stops with "no
-  swap was kept" on `lp_eco`; it is not part of `make signoff-lp`.
+- Setup -5.3 ps at SS and hold -3.5 ps at FF in the routed block's final
+  report: 2 cells to SLVT and 6 launch flops one flavour slower
+  (`eco-swap`), every wire kept; final report +20.8 and +3.8 ps.
+- dma_clk skew, 61.5 ps against 55 ps in the own check on `lp_swap`, since
+  the routed clock wires spread the leaves that global route had balanced
+  to 51.9 ps on estimates: 13 leaf buffers L to R (`eco-skew`), 54.5 ps,
+  with setup kept at +20.8 ps.
+- One M3.S.6 marker of `signoff`'s drc (two M3 via enclosures of different
+  nets 19.7 nm apart corner to corner): one M3 patch (`eco-patch`), and
+  `signoff run --only drc` passed on `lp_skew_patch`.
 
 Open in release 1.1:
 
-- Hold buffers are not cut: 14,244 at the tree stage and 1,749 after
-  global routing, against 10,063 and 539 in release 1.0, since each clock
-  gate drives its own small leaf and shift and register paths cross
-  leaves twice as often. Moving hold repair after the leaf balancing cut
-  them to 11,959 in a trial at global route that was not routed
+- The dma_clk skew passes by 0.5 ps (54.5 ps against 55 ps); no further
+  leaf swap narrowed it, and the latest register's leaf has no slower
+  flavour to lose.
+- `eco_patch.py` does not read the patches that the router left on other
+  nets (RECT entries of their wires), since the odb Python interface gives
+  no access to their offsets; `signoff`'s drc, which ran on 126 of the
+  die's 630 windows, judged the patched block.
+- Hold buffers are not cut: 13,331 at the tree stage and 1,631 after
+  global routing in this build, against 10,063 and 539 in release 1.0's
+  frozen block, since each clock gate drives its own small leaf and shift
+  and register paths cross leaves twice as often. Moving hold repair after
+  the leaf balancing cut them by about a quarter in a trial at global
+  route on the RTL before the repairs that was not routed
   (`runs/lp_build2.rst`, section 5); ordering chains by clock arrival and
   clocking the input-port registers early were not tried.
-- The split of release 1.0's power by group and by unit on `base_skew`
-  was not measured: that needs the release 1.0 chain rebuilt (over six
-  hours on this machine). The plan compares with the split of the first
-  whole run on place-base4 (block specification, sections 14 and 14.5).
-- The detailed router's memory did not fall (46.7 GB resident at 12
-  threads in the build, 47.8 GB in the ECO's route, with swap), though
-  the build's first pass found 45% fewer violations than release 1.0's.
-- The ECOs' routes keep no wire: with the untouched nets' wires kept, the
-  router stopped with DRT-1231 in three rounds on `lp_eco`, and logged it
-  again six minutes into the clock gate ECO's first run, so `eco-close`
-  and `eco-clkgate` route every signal net again (65 and 81 minutes here),
-  and the clock nets with them: the clock gate ECO moved setup at SS from
-  +33.5 to +29.2 ps and hold at FF from +3.3 to +4.7 ps in `signoff`.
-- `make signoff-lp` has not been run to its end from a clean checkout:
-  started in a clean clone of commit 5100f5d with 8 threads, it reached
-  global route (synthesis 237 s with the same netlist as `lp`, floorplan
-  155 s, placement 1,119 s, tree 1,179 s) and was stopped at the end of
-  the session (`runs/lp_eco1.rst`, section 10). The signed-off stages
-  were run in sequence by the commands that
-  `runs/lp_build2.rst` and `runs/lp_eco1.rst` name, the route, final and
-  ECO stages with 12 threads where the Makefile gives 8, so a rebuild
-  with 8 threads may differ in its routed details. The clock gate ECO
-  picks its gates by the slew at SS in the flow (75 ps or more, taken as
-  about 55 ps at TT by the ratio of 0.73 read on `lp_eco`), and the
-  routes of the clock nets may differ in such a rebuild; on `lp_eco` all 28
-  register clock pins at 75 ps or more hung on the three gates taken up.
+- The split of release 1.0's power by group and by unit was not measured:
+  that needs the release 1.0 chain rebuilt. The plan compares with the
+  split of the first whole run on place-base4 (block specification,
+  sections 14 and 14.5).
+- The detailed router needs about 47 GB resident and swap beside it
+  (46.7 GB in this build's route at 8 threads), and cannot share the
+  machine with a whole `signoff` run.
+- `make signoff-lp` has not been run as one command from a clean checkout.
+  This build ran its stages from an empty build folder with 8 threads
+  through the final report (`make -f flow/lp.mk finish-lp`), and the three
+  closing stages, which route nothing, with 4 threads by the flow targets
+  that `flow/lp.mk` calls.
 
 ## Building and testing
 
@@ -415,12 +383,13 @@ when memory and swap are short.
 | `make -f checks/layout.mk probe-endpoints ODB=...` | the fault test of the endpoint check: the shift SDC with `scan_en` held at 1 must fail it |
 | `make signoff` | the frozen block's views, its whole `signoff` run and the own checks, then the kit-update ECO, its acceptance, its views, its whole `signoff` run and `make checks-eco`; the two `signoff` runs compare their figures with `runs/signoff.csv` |
 | `make synth-lp`, `floorplan-lp`, `place-lp`, `cts-lp`, `route-lp`, `finish-lp` | release 1.1: the stages of the clock-gated block, variant `lp` (`flow/lp.mk`, `flow/config_lp.mk`), each rerun only when the content of its inputs changed |
-| `make eco-lp` | release 1.1: the closing ECO round on the routed `lp` (`flow/scripts/eco_close.tcl`: slew with both test inputs free, far loads split, setup by threshold-voltage swaps, every signal net routed again), variant `lp_eco`, on which `make eco-gate-lp` works |
-| `make eco-gate-lp` | release 1.1: the clock gate ECO on `lp_eco` (`flow/scripts/eco_clkgate.tcl`: the gates of the slowest register clock pins one size up, legalized with every other cell locked, every signal net routed again), variant `lp_eco_gate`, the block handed off |
-| `make views-lp`, `make checks-lp` | release 1.1: the views of `lp_eco_gate` into `build/views/lp_eco_gate` (one OpenROAD run a corner), and its own checks (scan shift, layout targets, floorplan, no banned cell at any stage, gates on `scan_en`) into `build/checks_lp` |
-| `make signoff-lp` | release 1.1: the block from synthesis through both ECOs and its views, then its whole `signoff` run (`signoff/kite_dma_lp.toml`, on `lp_eco_gate`) and `make checks-lp` side by side |
+| `make eco-swap-lp`, `eco-skew-lp`, `eco-patch-lp` | release 1.1: the closing stages on the routed `lp`, each keeping every wire: threshold-voltage swaps for setup and hold (`flow/scripts/eco_swap.tcl`, variant `lp_swap`), clock leaf swaps for skew with 12 ps of setup kept (`flow/scripts/eco_skew.tcl`, variant `lp_skew`), and the metal patches of `flow/patches/lp_skew.txt` (`flow/scripts/eco_patch.py`, variant `lp_skew_patch`, the block handed off) |
+| `make eco-lp`, `make eco-gate-lp` | the closing ECO round and the clock gate ECO of the release 1.1 of commit 1ecbc5c (variants `lp_eco` and `lp_eco_gate`, every signal net routed again); not part of `make signoff-lp` |
+| `make views-lp`, `make checks-lp` | release 1.1: the views of `lp_skew_patch` into `build/views/lp_skew_patch` (one OpenROAD run a corner), and its own checks (scan shift, layout targets, floorplan, endpoints, no banned cell at any stage, gates on `scan_en`) into `build/checks_lp` |
+| `make signoff-lp` | release 1.1: the block from synthesis through the three closing stages and its views, then its whole `signoff` run (`signoff/kite_dma_lp.toml`, on `lp_skew_patch`) and `make checks-lp` side by side |
 | `make -f flow/lp.mk trial-grt TRIAL=name TRIAL_ENV="VAR=value"` | a trial of the tree stage and global route on a copy of the placed `lp` block; run it only when no stage of `lp` is running, since it dates `lp`'s results |
 | `make -f flow/flow.mk probe-skew-wires`, `make -f eco/eco.mk probe-acceptance`, `probe-setup-wires` | the fault tests of the ECO checks (`runs/check_faults.rst`) |
+| `make -f flow/flow.mk probe-patch FLOW_VARIANT=lp PATCH_BASE=lp_skew` | the fault test of `eco_patch.py`: an anchor off its net, an overlap and a spacing under the layer's must each stop it (`runs/rtl_repairs2.rst`, section 5) |
 | `make -f flow/flow.mk probe-clkgate-moved FLOW_VARIANT=lp KITE_CONFIG=flow/config_lp.mk` | the fault test of the clock gate ECO's placement check (`runs/lp_eco1.rst`, section 8) |
 | `make -f flow/flow.mk check-stages` | the floorplan check on the database of every stage |
 | `make cases` | regenerates the testbench inputs in `tests/cases` from the reference model |
