@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
         eco-hold eco-vt eco-slew eco-skew views ci-place signoff signoff-run signoff-function checks clean \
         eco-kit signoff-eco signoff-eco-run checks-eco views-frozen views-eco \
-        synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-swap-lp eco-skew-lp eco-patch-lp eco-lp eco-gate-lp views-lp checks-lp signoff-lp signoff-lp-run
+        synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-swap-lp eco-skew-lp eco-patch-lp eco-resize-lp eco-lp eco-gate-lp views-lp checks-lp signoff-lp signoff-lp-run
 
 all: views
 
@@ -109,9 +109,10 @@ signoff-eco-run:
 # Built from synthesis in the variant lp by flow/lp.mk, with no stage of the
 # release 1.0 chain, then closed on the routed database with every wire kept:
 # threshold-voltage swaps for setup and hold, then for clock skew, then metal
-# patches for the deck's markers (variant lp_skew_patch, which the views, the
-# own checks and the sign-off judge); each stage resumes from the last one saved.
-synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-swap-lp eco-skew-lp eco-patch-lp eco-lp eco-gate-lp views-lp checks-lp:
+# patches for the deck's markers, then clock gates one size up in place for
+# the clock slew (variant lp_resize, which the views, the own checks and the
+# sign-off judge); each stage resumes from the last one saved.
+synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-swap-lp eco-skew-lp eco-patch-lp eco-resize-lp eco-lp eco-gate-lp views-lp checks-lp:
 	$(MAKE) -f flow/lp.mk $@ NUM_CORES=8
 
 signoff-lp: views-lp

@@ -470,6 +470,65 @@ probe-patch:
 	  else echo "probe-patch: FAIL, $$name did not stop the script with '$$expect'"; status=1; fi; \
 	  rm -f $$out; done; exit $$status
 
+# ------------------------------------------------------------------------------
+# Larger cells in place on the routed database
+# ------------------------------------------------------------------------------
+
+# The cells of KITE_RESIZE_LIST take a wider master with the same pins in
+# place (flow/scripts/eco_resize.py): the sites they grow into must hold only
+# fillers, the vias on a changed pin must still meet it, and no wire may
+# change. The result, RESIZE_VARIANT, gets ORFS's final report, extraction
+# and GDS, and reruns only when the content of its inputs changed.
+RESIZE_BASE       ?= $(PATCH_VARIANT)
+RESIZE_VARIANT    ?= $(RESIZE_BASE)_resize
+RESIZE_BASE_DIR    = $(KITE_WORK)/results/asap7/kite_dma/$(RESIZE_BASE)
+RESIZE_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(RESIZE_VARIANT)
+RESIZE_LOGS        = $(KITE_WORK)/logs/asap7/kite_dma/$(RESIZE_VARIANT)
+RESIZE_STAMP       = $(RESIZE_RESULTS)/eco_resize.stamp
+KITE_RESIZE_LIST  ?= $(KITE_ROOT)/flow/resizes/$(RESIZE_BASE).txt
+RESIZE_INPUTS_HASH = { cat $(RESIZE_BASE_DIR)/6_1_fill.odb $(RESIZE_BASE_DIR)/6_1_fill.sdc \
+                     $(KITE_RESIZE_LIST) $(KITE_ROOT)/flow/scripts/eco_resize.py; } | sha1sum | cut -c1-40
+
+.PHONY: eco-resize probe-resize
+eco-resize:
+	@[ -f $(RESIZE_BASE_DIR)/6_1_fill.odb ] || { echo "eco-resize: no $(RESIZE_BASE_DIR)/6_1_fill.odb"; exit 1; }
+	@mkdir -p $(RESIZE_RESULTS) $(RESIZE_LOGS)
+	@hash="$$($(RESIZE_INPUTS_HASH))"; \
+	if [ -f $(RESIZE_STAMP) ] && [ -f $(RESIZE_RESULTS)/6_final.gds ] && \
+	   [ "$$hash" = "$$(cat $(RESIZE_STAMP))" ]; then \
+	  echo "eco-resize: inputs unchanged, $(RESIZE_VARIANT) kept"; exit 0; fi; \
+	rm -f $(RESIZE_STAMP) $(RESIZE_RESULTS)/5_* $(RESIZE_RESULTS)/6_*; \
+	cp $(RESIZE_BASE_DIR)/6_1_fill.odb $(RESIZE_RESULTS)/5_route.odb && \
+	cp $(RESIZE_BASE_DIR)/6_1_fill.sdc $(RESIZE_RESULTS)/5_route.sdc && \
+	KITE_RESIZE_IN=$(RESIZE_RESULTS)/5_route.odb KITE_RESIZE_OUT=$(RESIZE_RESULTS)/6_1_fill.odb \
+	  KITE_RESIZE_LIST=$(KITE_RESIZE_LIST) openroad -python -no_init -exit $(KITE_ROOT)/flow/scripts/eco_resize.py \
+	  > $(RESIZE_LOGS)/5_9_eco_resize.log 2>&1; status=$$?; grep '^eco_resize' $(RESIZE_LOGS)/5_9_eco_resize.log; \
+	[ $$status -eq 0 ] && [ -f $(RESIZE_RESULTS)/6_1_fill.odb ] && \
+	cp $(RESIZE_RESULTS)/5_route.sdc $(RESIZE_RESULTS)/6_1_fill.sdc && \
+	$(ORFS) FLOW_VARIANT=$(RESIZE_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(RESIZE_VARIANT) && \
+	echo "$$hash" > $(RESIZE_STAMP)
+
+# The checks of eco_resize.py, seen to fail: a cell that would grow over
+# another cell, a master with other pins and obstructions
+# (flow/probes/resize_*.txt), and an output pin read 300 nm away from the
+# gate's via (flow/probes/eco_resize_via.py) must each stop the script with
+# its own error and no database written.
+probe-resize:
+	@[ -f $(RESIZE_BASE_DIR)/6_1_fill.odb ] || { echo "probe-resize: no $(RESIZE_BASE_DIR)/6_1_fill.odb"; exit 1; }
+	@status=0; out=/tmp/kite_probe_resize_$$$$.odb; \
+	for probe in over_cell:'would grow over' pins:'lacks obstruction' via:'meets the old pin'; do \
+	  name=$${probe%%:*}; expect=$${probe#*:}; rm -f $$out; \
+	  if [ $$name = via ]; then script=$(KITE_ROOT)/flow/probes/eco_resize_via.py; list=$(KITE_RESIZE_LIST); \
+	  else script=$(KITE_ROOT)/flow/scripts/eco_resize.py; list=$(KITE_ROOT)/flow/probes/resize_$$name.txt; fi; \
+	  log=$$(KITE_ROOT=$(KITE_ROOT) KITE_PROBE_MASTER=ICGx4_ASAP7_75t_L KITE_RESIZE_IN=$(RESIZE_BASE_DIR)/6_1_fill.odb \
+	    KITE_RESIZE_OUT=$$out KITE_RESIZE_LIST=$$list openroad -python -no_init -exit $$script 2>&1); rc=$$?; \
+	  echo "$$log" | grep '^eco_resize' | cut -c1-200; \
+	  if [ $$rc -ne 0 ] && [ ! -f $$out ] && echo "$$log" | grep -q "$$expect"; then \
+	    echo "probe-resize: pass, $$name stopped the script"; \
+	  else echo "probe-resize: FAIL, $$name did not stop the script with '$$expect'"; status=1; fi; \
+	done; rm -f $$out; exit $$status
+
 # Fault injection for the wire check of eco_skew.tcl: the same run on the
 # same inputs in a scratch variant, with every swap also destroying the wires
 # of the swapped cell's output net (flow/probes/eco_skew_wires.tcl). The

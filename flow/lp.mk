@@ -80,18 +80,18 @@ ci-checks-lp:
 # ------------------------------------------------------------------------------
 
 LP_RESULTS = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp
-LP_FINAL   = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp_skew_patch
+LP_FINAL   = $(KITE_ROOT)/build/flow/results/asap7/kite_dma/lp_resize
 LP_LOGS    = $(KITE_ROOT)/build/flow/logs/asap7/kite_dma/lp
 LP_STAGES  = 1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 LP_REPORTS = $(KITE_ROOT)/build/checks_lp
 
 .PHONY: views-lp checks-lp
 
-views-lp: eco-patch-lp
-	$(LP_MAKE) views VIEW_VARIANT=lp_skew_patch
+views-lp: eco-resize-lp
+	$(LP_MAKE) views VIEW_VARIANT=lp_resize
 
 # Scan shift, layout targets, floorplan and constrained endpoints of the routed block after its
-# closing swaps and patches (lp_skew_patch), with the chains checked against the clock-tree stage
+# closing stages (lp_resize), with the chains checked against the clock-tree stage
 # that restitched them; then no banned cell at any stage, the ECO's included,
 # and the gates on scan_en
 checks-lp:
@@ -117,15 +117,17 @@ checks-lp:
 # Closing ECO on the routed block
 # ------------------------------------------------------------------------------
 
-# Three stages on lp's routed database, each keeping every wire of the one
+# Four stages on lp's routed database, each keeping every wire of the one
 # before it: setup and hold by threshold-voltage swaps
 # (flow/scripts/eco_swap.tcl, variant lp_swap); dma_clk skew by
 # threshold-voltage swaps of clock leaf buffers, each kept only with setup
-# of at least 12 ps at SS (flow/scripts/eco_skew.tcl, variant lp_skew); and
-# the metal patches of flow/patches/lp_skew.txt for the deck's markers
-# (flow/scripts/eco_patch.py, variant lp_skew_patch), which the views, the
-# own checks and signoff/kite_dma_lp.toml judge.
-.PHONY: eco-swap-lp eco-skew-lp eco-patch-lp
+# of at least 12 ps at SS (flow/scripts/eco_skew.tcl, variant lp_skew); the
+# metal patches of flow/patches/lp_skew.txt for the deck's markers
+# (flow/scripts/eco_patch.py, variant lp_skew_patch); and the clock gates of
+# flow/resizes/lp_skew_patch.txt one size up in place for the clock slew
+# (flow/scripts/eco_resize.py, variant lp_resize), which the views, the own
+# checks and signoff/kite_dma_lp.toml judge.
+.PHONY: eco-swap-lp eco-skew-lp eco-patch-lp eco-resize-lp
 eco-swap-lp: kit
 	$(LP_MAKE) eco-swap
 
@@ -134,6 +136,9 @@ eco-skew-lp: eco-swap-lp
 
 eco-patch-lp: eco-skew-lp
 	$(LP_MAKE) eco-patch PATCH_BASE=lp_skew
+
+eco-resize-lp: eco-patch-lp
+	$(LP_MAKE) eco-resize RESIZE_BASE=lp_skew_patch RESIZE_VARIANT=lp_resize
 
 # The three targets below closed the block of the RTL before the repairs of
 # commit 698d8ae (runs/lp_eco1.rst, release 1.1 at commit 1ecbc5c). They are

@@ -209,3 +209,69 @@ the router at 42 to 45 GB resident and up to 23 GB of the machine in swap:
 the other runs and the router were swapping each other, and the whole
 ``signoff`` run of section 6 needs the memory. The route is to run again
 alone.
+
+8. Clock gate one size up in place (lp_resize)
+==============================================
+
+``flow/probes/clock_gate_size.tcl`` on ``lp_skew_patch`` (ORFS ``run`` in
+that variant, slow and fast corners with its ``6_final.spef``) ranked the
+register clock pins by their slew at SS: the eight worst, from 83.5 to
+87.5 ps, are the eight registers of the leaf that sign-off failed, and
+larger sizes of its gate in the same wires read:
+
+.. table:: The failing leaf at SS, gate sizes tried in memory
+
+   ==========================  ==========  =====  ============================
+   Gate                        Leaf slew   Setup  dma_clk spread (eco_skew's)
+   ==========================  ==========  =====  ============================
+   ICGx3_ASAP7_75t_L as built  87.5 ps     +20.8  60.2 ps
+   ICGx4_ASAP7_75t_L           70.6 ps     +20.8  54.9 ps
+   ICGx5_ASAP7_75t_L           62.0 ps     +20.8  54.1 ps
+   ==========================  ==========  =====  ============================
+
+Hold stayed at +3.8 ps with each size. The leaf holds the block's latest
+registers, so a faster gate also narrows the dma_clk spread. By the ratio
+of sign-off's 62.283 ps at TT to 87.5 ps at SS (0.71), ICGx4 gives about
+50 ps at TT.
+
+ICGx4 has the pins and obstructions of ICGx3 apart from a slightly
+different output pin, and is one site (54 nm) wider to the right; the
+gate, in orientation MX, has a two-site filler on its right. The new
+closing stage ``eco-resize`` (``flow/scripts/eco_resize.py``, ``make -f
+flow/lp.mk eco-resize-lp``, variant ``lp_resize``, list
+``flow/resizes/lp_skew_patch.txt``) swaps the master in place by odb: it
+checks that every pin and obstruction shape of the old master lies in the
+new one (supply rails may grow), that where a via of a changed pin's net
+meets the old pin the new pin holds that part, that the sites grown into
+hold only fillers of the row (removed, and the rest filled again), and
+that no wire changed:
+
+.. code-block:: text
+
+   eco_resize: u_rx_mover/u_retire/_22461__4/GCLK changes shape; 1 via landings of u_rx_mover/u_retire/_14042__4 lie on the new pin
+   eco_resize: u_rx_mover/u_retire/_22461__4 ICGx3_ASAP7_75t_L -> ICGx4_ASAP7_75t_L, 1 fillers (FILLER_ASAP7_75t_L) taken, 1 placed
+   eco_resize: 1 cells resized in place, 133966 routed nets unchanged
+
+The fault test ``make -f flow/flow.mk probe-resize FLOW_VARIANT=lp
+RESIZE_BASE=lp_skew_patch RESIZE_VARIANT=lp_resize`` stopped the script on
+each of three bad inputs with no database written: the next gate of the
+row taken to ICGx5, which would grow over a hold buffer; a scan flop as the
+new master; and the ICGx4 output pin read 300 nm to the left
+(``flow/probes/eco_resize_via.py``, a fault injection that wraps the
+script):
+
+.. code-block:: text
+
+   eco_resize: ERROR: u_rx_mover/u_retire/_22466__5 would grow over hold27255 (BUFx2_ASAP7_75t_R)
+   probe-resize: pass, over_cell stopped the script
+   eco_resize: ERROR: SDFHx1_ASAP7_75t_L lacks obstruction shapes of ICGx3_ASAP7_75t_L
+   probe-resize: pass, pins stopped the script
+   eco_resize: ERROR: u_rx_mover/u_retire/_22461__4/GCLK: the M1 of the via VIA12 at (241281, 96075) meets the old pin where ICGx4_ASAP7_75t_L's pin has no shape
+   probe-resize: pass, via stopped the script
+
+A first form of the via check, which asked for each via's cut to lie
+inside the new pin, failed on the block as routed, where the router's VIA12
+on the output pin overlaps the pin by half its cut; the check now compares
+the parts where via metal and pin meet. With the pin read 100 nm to the
+left, the probe still passed, since the via lies inside the shifted strip;
+300 nm is used.

@@ -10,11 +10,11 @@ patience = 4
 # in the flow variant lp (make -f flow/lp.mk), from the same RTL as release
 # 1.0, with clock gates inserted at synthesis. The layout judged is lp after
 # its closing stages on the routed database, every wire kept: swaps for setup
-# and hold, swaps for clock skew and metal patches (variant lp_skew_patch,
-# make -f flow/lp.mk eco-patch-lp).
+# and hold, swaps for clock skew, metal patches and clock gates one size up in
+# place (variant lp_resize, make -f flow/lp.mk eco-resize-lp).
 [vars]
 variant = "lp"
-final   = "lp_skew_patch"
+final   = "lp_resize"
 
 [files]
 synth = "build/flow/results/asap7/kite_dma/$variant/1_2_yosys.v"
