@@ -207,8 +207,12 @@ with 58,609 violations after about an hour (release 1.0's first pass:
 58,864). It was stopped at 03:11, half-way through its second pass, with
 the router at 42 to 45 GB resident and up to 23 GB of the machine in swap:
 the other runs and the router were swapping each other, and the whole
-``signoff`` run of section 6 needs the memory. The route is to run again
-alone.
+``signoff`` run of section 6 needs the memory. It started again at 04:10
+beside that run's last hour (a single-threaded clocks group), and was
+paused at 04:49 (SIGSTOP) for the whole run of section 8, then stopped at
+05:02 when swap held 42 of the machine's 47 GB, so that the sign-off run
+could not be starved. The frozen block's detailed route has to run alone,
+with no other heavy run beside it, at the start of a session.
 
 8. Clock gate one size up in place (lp_resize)
 ==============================================
@@ -275,3 +279,40 @@ on the output pin overlaps the pin by half its cut; the check now compares
 the parts where via metal and pin meet. With the pin read 100 nm to the
 left, the probe still passed, since the via lies inside the shifted strip;
 300 nm is used.
+
+9. Whole sign-off run on lp_resize
+==================================
+
+The own checks on ``lp_resize`` (``make -f flow/lp.mk checks-lp``, 4
+threads) all passed: dma_clk skew 49.5 ps over 27,802 registers at SS
+(54.5 ps on ``lp_skew_patch``), insertion 423.5, 385.4 and 88.1 ps,
+link_clk skew 43.1 ps, the scan shift, order, lengths and membership,
+utilization 48.7%, SLVT share 13.6%, floorplan, endpoints in both modes,
+no banned cell at any stage and 3,163 clock gates on ``scan_en``. ``make
+views-lp`` wrote its views to ``build/views/lp_resize``.
+
+The whole run, ``signoff run signoff/kite_dma_lp.toml -j 12 --record --out
+build/signoff/kite_dma_lp`` at commit 10aaef6 (4,518 s, with the own
+checks and the views beside it), gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  clocks       22 of 22 items passed, 4516 s
+   SIGNOFF PASS kite_dma_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of section 6 but for the clock slew at TT, 53.7 ps
+(62.3 before): setup +20.8 ps at SS, hold +3.8 ps at FF, 144.1 mW, drop
+1.68% on VSS and 1.45% on VDD, 230.0 and 230.4 Gb/s; the 18 recorded
+figures in ``runs/signoff.csv`` were written again with the same values.
+The frozen block's detailed route was paused and then stopped during this
+run (section 7).
+
+.. figure:: images/lp4_layout.png
+
+   Routed layout of the clock-gated block of the repaired RTL after its
+   closing stages (``lp_resize/6_final.odb``, ``make -f flow/lp.mk
+   eco-resize-lp``).
+
+.. figure:: images/lp4_congestion.png
+
+   Its routing congestion.

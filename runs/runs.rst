@@ -69,6 +69,7 @@ violation count after its last pass.
    lp_swap           setup, hold swaps     routed      +20.8      0         +3.8    0         0    28,140      rtl_repairs2.rst
    lp_skew           clock leaf swaps      routed      +20.8      0         +3.8    0         0    28,140      rtl_repairs2.rst
    lp_skew_patch     M3 patch              routed      +20.8      0         +3.8    0         0    28,140      rtl_repairs2.rst
+   lp_resize         clock gate ICGx4      routed      +20.8      0         +3.8    0         0    28,140      rtl_repairs2.rst
    base (build 9)    repaired RTL          global      +9.9       0         +7.1    0                          rtl_repairs2.rst
    base (build 9)    repaired RTL          DR stopped                                                          rtl_repairs2.rst
    closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
@@ -123,16 +124,21 @@ Whole ``signoff`` runs with ``--record`` of the clock-gated block
 
 .. table:: Release 1.1 sign-off runs
 
-   ==========  ===========  ========  ==============  ======  ======  ========  ========  ===================
-   Run         Block        Commit    Verdict         Setup   Hold    Drop      Power     Record
-   ==========  ===========  ========  ==============  ======  ======  ========  ========  ===================
-   lp_build2   lp           10305b8   SIGNOFF FAIL    -6.5    +3.8    passed    144.3 mW  lp_build2.rst
-   lp_eco      lp_eco       5f9215d   SIGNOFF FAIL    +33.5   +3.3    1.59%     144.3 mW  lp_eco1.rst
-   lp_gate     lp_eco_gate  1ecbc5c   SIGNOFF PASS    +29.2   +4.7    1.59%     144.3 mW  lp_eco1.rst
-   ==========  ===========  ========  ==============  ======  ======  ========  ========  ===================
+   ==========  =============  ========  ==============  ======  ======  ========  ========  ===================
+   Run         Block          Commit    Verdict         Setup   Hold    Drop      Power     Record
+   ==========  =============  ========  ==============  ======  ======  ========  ========  ===================
+   lp_build2   lp             10305b8   SIGNOFF FAIL    -6.5    +3.8    passed    144.3 mW  lp_build2.rst
+   lp_eco      lp_eco         5f9215d   SIGNOFF FAIL    +33.5   +3.3    1.59%     144.3 mW  lp_eco1.rst
+   lp_gate     lp_eco_gate    1ecbc5c   SIGNOFF PASS    +29.2   +4.7    1.59%     144.3 mW  lp_eco1.rst
+   lp_patch    lp_skew_patch  0f3b417   SIGNOFF FAIL    +20.8   +3.8    1.68%     144.1 mW  rtl_repairs2.rst
+   lp_resize   lp_resize      10aaef6   SIGNOFF PASS    +20.8   +3.8    1.68%     144.1 mW  rtl_repairs2.rst
+   ==========  =============  ========  ==============  ======  ======  ========  ========  ===================
 
 The first failed slack, electrical and goals; the second failed only the
 clock slew at TT, 60.017 ps on one pin against 60 ps; the third passed
-with 28 groups, the clock slew at 51.3 ps. The release run on
+with 28 groups, the clock slew at 51.3 ps. The last two are of the
+repaired RTL: the run on ``lp_skew_patch`` failed only the clock slew at
+TT, 62.3 ps on one clock gate's leaf, and the run on ``lp_resize`` passed
+with 28 groups, the clock slew at 53.7 ps. The release run on
 ``lp_eco_gate`` (``--release``, commit 5100f5d, not recorded) passed 29
 groups with its record group matching the third run's figures.

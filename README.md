@@ -27,15 +27,15 @@ instead of `scan_en`, so that every gated flop is clocked in OpenSTA, with
 an own check
 (`check-endpoints`) that fails on any unconstrained endpoint.
 
-Status: not signed off. Release 1.1 is built again from the repaired RTL
-(`lp_skew_patch`, `runs/rtl_repairs2.rst`); every own check passes on it,
-and its whole `signoff` run passed 27 groups and failed clocks, by 2.3 ps of
-clock slew at TT on one clock gate's leaf (Release 1.1 below). Release 1.0, the frozen block `base_skew` and its
+Status: release 1.1 is built again from the repaired RTL and signed off
+(`lp_resize`, `runs/rtl_repairs2.rst`): SIGNOFF PASS in its whole `signoff`
+run with `--record`, and every own check passes (Release 1.1 below).
+Release 1.0, the frozen block `base_skew` and its
 kit-update ECO `eco_setup`, has not been built again yet: the frozen
 block `base` of the repaired RTL is through global routing (setup +9.9
-ps, hold +7.1 ps), and its detailed route was stopped in its second pass
-to free the memory for release 1.1's sign-off run (`runs/rtl_repairs2.rst`,
-section 7). The release 1.0 blocks, and every figure of the Release 1.0,
+ps, hold +7.1 ps); its detailed route was started twice and stopped
+each time to free the memory for release 1.1's sign-off runs
+(`runs/rtl_repairs2.rst`, section 7). The release 1.0 blocks, and every figure of the Release 1.0,
 Status and Targets sections below, are of the RTL before the repairs, and
 they carry the four faults. `tb/pending` holds one row, `*`, which is
 locked.
@@ -60,6 +60,8 @@ drop, power and clock slew figures as the recorded runs.
 
 ## Release 1.1
 
+![Routed layout of release 1.1, variant lp_resize](runs/images/lp4_layout.png)
+
 Release 1.1 is the clock-gated block: the RTL, outline, pins, pin order,
 modes and port budgets of release 1.0, built from synthesis on the updated
 kit (the banned cells in the dont-use list, the raised M2 to M5
@@ -69,42 +71,41 @@ clock gates inserted at synthesis on the enable groups of 8 flops or more
 (block specification, section 14). It is built from the repaired RTL in
 the variant `lp` (flow: `runs/lp_build1.rst`, `runs/lp_build2.rst`; this
 build: `runs/rtl_repairs2.rst`), routed with 0 violations, and then closed
-on the routed database by three stages that keep every wire: threshold-
+on the routed database by four stages that keep every wire: threshold-
 voltage swaps for setup and hold (`eco-swap`, variant `lp_swap`), swaps of
 clock leaf buffers for dma_clk skew, each kept only with at least 12 ps of
-setup at SS (`eco-skew`, variant `lp_skew`), and one M3 patch for a
+setup at SS (`eco-skew`, variant `lp_skew`), one M3 patch for a
 corner-to-corner marker of the sign-off deck (`eco-patch`, variant
-`lp_skew_patch`), which is the block handed off. Its sign-off
+`lp_skew_patch`), and one clock gate one size up in place for the clock
+slew (`eco-resize`, variant `lp_resize`), which is the block handed off. Its sign-off
 configuration is `signoff/kite_dma_lp.toml` (block `kite_dma_lp`), and
-`make signoff-lp` builds it from synthesis through the three stages, its
+`make signoff-lp` builds it from synthesis through the four stages, its
 views, its whole `signoff` run and its own checks, without the release
 1.0 chain.
 
-Status: not signed off. The whole `signoff` run on `lp_skew_patch`
-(`signoff run signoff/kite_dma_lp.toml -j 11 --record --out
-build/signoff/kite_dma_lp`, at commit 0f3b417, 73 minutes) gave SIGNOFF
-FAIL for `kite_dma_lp`: 27 groups passed, among them slack (45 of 45:
-setup +20.8 ps at SS, hold +3.8 ps at FF), electrical, goals (8 of 8:
-power 144.1 mW against at most 150), ir (1.68% on VSS), routing, drc (after
-the M3 patch), lvs, gatesim, bench, mutants (survivor 98 only) and rtl;
-frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
-Clocks failed 2 of 22 items: the clock slew at TT is 62.3 ps against at
-most 60 on two register clock pins of one leaf, driven by the clock gate
-`u_rx_mover/u_retire/_22461__4` (ICGx3, 8 registers), in both modes
-(`runs/rtl_repairs2.rst`, section 6). It is the same kind of miss that
-release 1.1 of commit 1ecbc5c mended by larger gates and a new route of
-every signal net; no faster flavour of the gate is allowed. Its 18 figures
-replaced those of `lp_eco_gate` in `runs/signoff.csv`.
+Status: signed off. The whole `signoff` run on `lp_resize` (`signoff run
+signoff/kite_dma_lp.toml -j 12 --record --out build/signoff/kite_dma_lp`,
+at commit 10aaef6, 75 minutes beside the own checks and the views) gave
+SIGNOFF PASS for `kite_dma_lp`: 28 groups passed, among them slack (45 of
+45: setup +20.8 ps at SS, hold +3.8 ps at FF), clocks (22 of 22: clock
+slew 53.7 ps at TT against at most 60), electrical, goals (8 of 8: power
+144.1 mW against at most 150, setup +20.8 ps against at least +10), ir
+(1.68% on VSS), routing, drc, lvs, gatesim, bench, mutants (survivor 98
+only) and rtl; frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge. Its 18 figures replaced those of `lp_eco_gate` in
+`runs/signoff.csv`. The run before it, on `lp_skew_patch` at commit
+0f3b417, had failed only clocks: 62.3 ps of clock slew at TT on the leaf
+of the clock gate `u_rx_mover/u_retire/_22461__4` (ICGx3, 8 registers),
+which `eco-resize` took to ICGx4 (`runs/rtl_repairs2.rst`, sections 6 and
+8). The release bars (`--release`) have not been run on it.
 
-Every own check passes on `lp_skew_patch` (`make -f flow/lp.mk checks-lp`
-at commit 0f3b417: scan shift of 19 chains through the gated clocks with
+Every own check passes on `lp_resize` (`make -f flow/lp.mk checks-lp` at
+commit 10aaef6: scan shift of 19 chains through the gated clocks with
 order, length and membership of 29,027 flops, utilization, SLVT share,
 skew, insertion, floorplan, endpoints in both modes, no banned cell at any
 stage, and 3,163 clock gates with their test enable on `scan_en` over
 20,472 register clock pins), and `make views-lp` wrote its views to
-`build/views/lp_skew_patch`. The dma_clk skew passes by 0.5 ps: 54.5 ps
-against 55 ps, after 13 leaf buffers of the earliest registers were
-slowed; the latest register's leaf has no slower flavour to lose.
+`build/views/lp_resize`.
 
 The release 1.1 handed off before the repairs, `lp_eco_gate` of commit
 1ecbc5c (`runs/lp_eco1.rst`), carries the four faults. The targets that
@@ -112,29 +113,29 @@ closed it, `eco-lp`, `eco-clk-lp` and `eco-gate-lp`, whose routes
 routed every signal net again, stay in `flow/lp.mk` outside `make
 signoff-lp`, and run at commit 1ecbc5c; the new build needed none of them.
 
-| Figure | Target | Release 1.1 (`lp_skew_patch`) | Source |
+| Figure | Target | Release 1.1 (`lp_resize`) | Source |
 |---|---|---|---|
 | Power in the workload run | at most 150 mW | 144.1 mW (clock 19.9, sequential 18.5, combinational 20.8, macros 84.9 with the 32 mW SRAM figures; leakage 2.0 within them) | whole run (power, goals) |
 | Setup at SS, 5% OCV, extracted (`signoff`) | at least +10 ps | +20.8 ps | whole run (slack, goals) |
 | Hold at SS, TT and FF, extracted (`signoff`) | met | +3.8 ps (FF) | whole run (slack) |
 | Data slew (`signoff`) | at most 0.32 ns | met | whole run (electrical) |
 | Static IR drop | at most 3% per rail | 1.68% (11.8 mV) on VSS, 1.45% on VDD | whole run (ir) |
-| Clock slew (`clocks`) | 60 ps at TT | 62.3 ps: failed | whole run (clocks) |
+| Clock slew (`clocks`) | 60 ps at TT | 53.7 ps | whole run (clocks) |
 | Throughput, lookups, pass-through latency | 230.0 Gb/s, 0.998, 2 cycles | 230.0/230.4 Gb/s, 1.000, 2 | whole run (bench) |
-| Clock skew, dma_clk and link_clk | at most 55 and 50 ps | 54.5 and 43.1 ps | own checks |
-| Insertion delay | at most 480 ps | 428.5, 385.4, 88.1 ps | own checks |
+| Clock skew, dma_clk and link_clk | at most 55 and 50 ps | 49.5 and 43.1 ps | own checks |
+| Insertion delay | at most 480 ps | 423.5, 385.4, 88.1 ps | own checks |
 | SLVT share | at most 35% of instances | 13.6% (17,956 of 132,057) | own checks |
 | Utilization | reported as it results | 48.7% | own checks |
 | Scan chains | 19 chains intact, as stitched | 19 of 19 (29,027 flops), shifting through the gates | own checks |
 | Banned cells | none at any stage | 0 in synthesis, floorplan, placement, tree, route and final | own checks |
-| Setup and hold at SS and FF, extracted with the generated rules (project's final report) | at least +10 ps; met | +20.8 ps; +3.8 ps (`dma_clk`) | final report of `lp_skew_patch` |
-| Cell area, utilization | 50% at the start | 28,140 um2, 49% | final report of `lp_skew_patch` |
-| Clock gates | enable groups of the power table | 3,163 driving 20,472 register clock pins | own checks |
+| Setup and hold at SS and FF, extracted with the generated rules (project's final report) | at least +10 ps; met | +20.8 ps; +3.8 ps (`dma_clk`) | final report of `lp_resize` |
+| Cell area, utilization | 50% at the start | 28,140 um2, 49% | final report of `lp_resize` |
+| Clock gates | enable groups of the power table | 3,163 (one ICGx4 by `eco-resize`) driving 20,472 register clock pins | own checks |
 | Hold buffers inserted (tree stage + global route) | cut at cause | 13,331 + 1,631 (not cut) | `runs/rtl_repairs1.rst`, section 5 |
 | Detailed route: first pass, time, peak memory | lower | 47,762; 96 min at 8 threads; 46.7 GB | `runs/rtl_repairs2.rst`, section 1 |
 
-Every figure of this table comes from the whole run at commit 0f3b417
-and the own checks and final report of `lp_skew_patch` named above.
+Every figure of this table comes from the whole run at commit 10aaef6
+and the own checks and final report of `lp_resize` named above.
 
 ## Status
 
@@ -279,7 +280,7 @@ Open:
   are still needed on the new layout is not known yet; `eco_slew.tcl`
   stops with an error when it finds nothing to repair.
 - `check-endpoints` has run on the placed clock-gated block and, in both
-  modes, on the routed clock-gated blocks `lp_swap` and `lp_skew_patch` of
+  modes, on the routed clock-gated blocks `lp_swap`, `lp_skew_patch` and `lp_resize` of
   the repaired RTL (`make -f flow/lp.mk checks-lp`); it has not yet run on a
   routed frozen block of the repaired RTL.
 - `make signoff` has not been run as one command from a clean checkout
@@ -310,7 +311,7 @@ Open:
   with member names (`rtl/kite_tx_mover.sv`, line 623) and the check
   failed, as it must when it cannot run.
 
-Closed in release 1.1 (repaired RTL, `lp_skew_patch`, `runs/rtl_repairs2.rst`):
+Closed in release 1.1 (repaired RTL, `lp_resize`, `runs/rtl_repairs2.rst`):
 
 - Setup -5.3 ps at SS and hold -3.5 ps at FF in the routed block's final
   report: 2 cells to SLVT and 6 launch flops one flavour slower
@@ -318,16 +319,22 @@ Closed in release 1.1 (repaired RTL, `lp_skew_patch`, `runs/rtl_repairs2.rst`):
 - dma_clk skew, 61.5 ps against 55 ps in the own check on `lp_swap`, since
   the routed clock wires spread the leaves that global route had balanced
   to 51.9 ps on estimates: 13 leaf buffers L to R (`eco-skew`), 54.5 ps,
-  with setup kept at +20.8 ps.
+  with setup kept at +20.8 ps (49.5 ps after the gate resize below).
 - One M3.S.6 marker of `signoff`'s drc (two M3 via enclosures of different
   nets 19.7 nm apart corner to corner): one M3 patch (`eco-patch`), and
   `signoff run --only drc` passed on `lp_skew_patch`.
+- Clock slew at TT, 62.3 ps against 60 ps on the leaf of one ICGx3 clock
+  gate (whole run on `lp_skew_patch`): the gate taken to ICGx4 in place
+  with every wire kept (`eco-resize`); 53.7 ps in the whole run on
+  `lp_resize`, which also took dma_clk skew to 49.5 ps.
 
 Open in release 1.1:
 
-- The dma_clk skew passes by 0.5 ps (54.5 ps against 55 ps); no further
-  leaf swap narrowed it, and the latest register's leaf has no slower
-  flavour to lose.
+- The block's clock gates are ICGx3 at their leaves, and the routed
+  block had one leaf over the clock slew limit at TT; the flow sizes no
+  gate by its routed leaf before sign-off, so a rebuild can need the
+  resize list written again from the sign-off run. `eco_resize.py` swaps
+  only where fillers leave room and the pins keep their places.
 - `eco_patch.py` does not read the patches that the router left on other
   nets (RECT entries of their wires), since the odb Python interface gives
   no access to their offsets; `signoff`'s drc, which ran on 126 of the
@@ -349,7 +356,7 @@ Open in release 1.1:
   machine with a whole `signoff` run.
 - `make signoff-lp` has not been run as one command from a clean checkout.
   This build ran its stages from an empty build folder with 8 threads
-  through the final report (`make -f flow/lp.mk finish-lp`), and the three
+  through the final report (`make -f flow/lp.mk finish-lp`), and the four
   closing stages, which route nothing, with 4 threads by the flow targets
   that `flow/lp.mk` calls.
 
@@ -383,13 +390,14 @@ when memory and swap are short.
 | `make -f checks/layout.mk probe-endpoints ODB=...` | the fault test of the endpoint check: the shift SDC with `scan_en` held at 1 must fail it |
 | `make signoff` | the frozen block's views, its whole `signoff` run and the own checks, then the kit-update ECO, its acceptance, its views, its whole `signoff` run and `make checks-eco`; the two `signoff` runs compare their figures with `runs/signoff.csv` |
 | `make synth-lp`, `floorplan-lp`, `place-lp`, `cts-lp`, `route-lp`, `finish-lp` | release 1.1: the stages of the clock-gated block, variant `lp` (`flow/lp.mk`, `flow/config_lp.mk`), each rerun only when the content of its inputs changed |
-| `make eco-swap-lp`, `eco-skew-lp`, `eco-patch-lp` | release 1.1: the closing stages on the routed `lp`, each keeping every wire: threshold-voltage swaps for setup and hold (`flow/scripts/eco_swap.tcl`, variant `lp_swap`), clock leaf swaps for skew with 12 ps of setup kept (`flow/scripts/eco_skew.tcl`, variant `lp_skew`), and the metal patches of `flow/patches/lp_skew.txt` (`flow/scripts/eco_patch.py`, variant `lp_skew_patch`, the block handed off) |
+| `make eco-swap-lp`, `eco-skew-lp`, `eco-patch-lp`, `eco-resize-lp` | release 1.1: the closing stages on the routed `lp`, each keeping every wire: threshold-voltage swaps for setup and hold (`flow/scripts/eco_swap.tcl`, variant `lp_swap`), clock leaf swaps for skew with 12 ps of setup kept (`flow/scripts/eco_skew.tcl`, variant `lp_skew`), the metal patches of `flow/patches/lp_skew.txt` (`flow/scripts/eco_patch.py`, variant `lp_skew_patch`), and the cells of `flow/resizes/lp_skew_patch.txt` one size up in place (`flow/scripts/eco_resize.py`, variant `lp_resize`, the block handed off) |
 | `make eco-lp`, `make eco-gate-lp` | the closing ECO round and the clock gate ECO of the release 1.1 of commit 1ecbc5c (variants `lp_eco` and `lp_eco_gate`, every signal net routed again); not part of `make signoff-lp` |
-| `make views-lp`, `make checks-lp` | release 1.1: the views of `lp_skew_patch` into `build/views/lp_skew_patch` (one OpenROAD run a corner), and its own checks (scan shift, layout targets, floorplan, endpoints, no banned cell at any stage, gates on `scan_en`) into `build/checks_lp` |
-| `make signoff-lp` | release 1.1: the block from synthesis through the three closing stages and its views, then its whole `signoff` run (`signoff/kite_dma_lp.toml`, on `lp_skew_patch`) and `make checks-lp` side by side |
+| `make views-lp`, `make checks-lp` | release 1.1: the views of `lp_resize` into `build/views/lp_resize` (one OpenROAD run a corner), and its own checks (scan shift, layout targets, floorplan, endpoints, no banned cell at any stage, gates on `scan_en`) into `build/checks_lp` |
+| `make signoff-lp` | release 1.1: the block from synthesis through the four closing stages and its views, then its whole `signoff` run (`signoff/kite_dma_lp.toml`, on `lp_resize`) and `make checks-lp` side by side |
 | `make -f flow/lp.mk trial-grt TRIAL=name TRIAL_ENV="VAR=value"` | a trial of the tree stage and global route on a copy of the placed `lp` block; run it only when no stage of `lp` is running, since it dates `lp`'s results |
 | `make -f flow/flow.mk probe-skew-wires`, `make -f eco/eco.mk probe-acceptance`, `probe-setup-wires` | the fault tests of the ECO checks (`runs/check_faults.rst`) |
 | `make -f flow/flow.mk probe-patch FLOW_VARIANT=lp PATCH_BASE=lp_skew` | the fault test of `eco_patch.py`: an anchor off its net, an overlap and a spacing under the layer's must each stop it (`runs/rtl_repairs2.rst`, section 5) |
+| `make -f flow/flow.mk probe-resize FLOW_VARIANT=lp RESIZE_BASE=lp_skew_patch RESIZE_VARIANT=lp_resize` | the fault test of `eco_resize.py`: growth over a cell, other pins, and an output pin away from its via must each stop it (`runs/rtl_repairs2.rst`, section 8) |
 | `make -f flow/flow.mk probe-clkgate-moved FLOW_VARIANT=lp KITE_CONFIG=flow/config_lp.mk` | the fault test of the clock gate ECO's placement check (`runs/lp_eco1.rst`, section 8) |
 | `make -f flow/flow.mk check-stages` | the floorplan check on the database of every stage |
 | `make cases` | regenerates the testbench inputs in `tests/cases` from the reference model |
