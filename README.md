@@ -92,8 +92,9 @@ slew 53.7 ps at TT against at most 60), electrical, goals (8 of 8: power
 144.1 mW against at most 150, setup +20.8 ps against at least +10), ir
 (1.68% on VSS), routing, drc, lvs, gatesim, bench, mutants (survivor 98
 only) and rtl; frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge. Its 18 figures replaced those of `lp_eco_gate` in
-`runs/signoff.csv`. The run before it, on `lp_skew_patch` at commit
+nothing to judge. Its 18 figures are those of `kite_dma_lp` in
+`runs/signoff.csv`, where the run before it had first written the same
+values in place of `lp_eco_gate`'s. The run before it, on `lp_skew_patch` at commit
 0f3b417, had failed only clocks: 62.3 ps of clock slew at TT on the leaf
 of the clock gate `u_rx_mover/u_retire/_22461__4` (ICGx3, 8 registers),
 which `eco-resize` took to ICGx4 (`runs/rtl_repairs2.rst`, sections 6 and
