@@ -306,6 +306,11 @@ Its figures are those of section 6 but for the clock slew at TT, 53.7 ps
 figures in ``runs/signoff.csv`` were written again with the same values.
 The frozen block's detailed route was paused and then stopped during this
 run (section 7).
+A release run (``signoff run signoff/kite_dma_lp.toml -j 10 --release
+--out build/signoff/release_lp``, commit 8c75bfc, beside a CI run that
+passed in 716 s) was stopped after 83 minutes to end the session: 26
+groups had passed, clocks (22 of 22) among them, none had failed, and
+routing, goals and record had not ended, so it gave no verdict.
 
 .. figure:: images/lp4_layout.png
 

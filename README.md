@@ -98,7 +98,11 @@ values in place of `lp_eco_gate`'s. The run before it, on `lp_skew_patch` at com
 0f3b417, had failed only clocks: 62.3 ps of clock slew at TT on the leaf
 of the clock gate `u_rx_mover/u_retire/_22461__4` (ICGx3, 8 registers),
 which `eco-resize` took to ICGx4 (`runs/rtl_repairs2.rst`, sections 6 and
-8). The release bars (`--release`) have not been run on it.
+8). A release run on it (`signoff run signoff/kite_dma_lp.toml -j 10
+--release --out build/signoff/release_lp`, commit 8c75bfc) was stopped
+after 83 minutes at the end of the session, with 26 groups passed (clocks
+among them), none failed, and routing, goals and record not ended; it gave
+no verdict.
 
 Every own check passes on `lp_resize` (`make -f flow/lp.mk checks-lp` at
 commit 10aaef6: scan shift of 19 chains through the gated clocks with
