@@ -7,7 +7,7 @@ CONFIG := signoff/kite_dma.toml
 export TMPDIR := /tmp
 
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
-        eco-hold eco-vt eco-slew eco-skew views ci-place signoff signoff-run signoff-function checks clean \
+        eco-hold eco-vt eco-slew eco-swap eco-skew views ci-place signoff signoff-run signoff-function checks clean \
         eco-kit signoff-eco signoff-eco-run checks-eco views-frozen views-eco \
         synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-swap-lp eco-skew-lp eco-patch-lp eco-resize-lp eco-lp eco-gate-lp views-lp checks-lp signoff-lp signoff-lp-run
 
@@ -34,7 +34,7 @@ signoff-function:
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
-synth floorplan place cts route finish eco-hold eco-vt eco-slew eco-skew ci-place:
+synth floorplan place cts route finish eco-hold eco-vt eco-slew eco-swap eco-skew ci-place:
 	$(MAKE) -f flow/flow.mk $@ NUM_CORES=8
 
 # Hand-off views of both blocks: the frozen block (base_skew) and the

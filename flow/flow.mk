@@ -48,9 +48,16 @@ synth:
 floorplan: synth
 	$(call stage,floorplan)
 
+# The placement report and images are made again only when the stage wrote
+# another 3_place.odb: the hash of the database they were made from is kept
+# beside it (stage_stamps.py dates kept results anew at every call).
 place: floorplan
 	$(call stage,place)
-	$(MAKE) -f $(THIS_MAKE) place-report place-images KITE_ODB=3_place.odb
+	@hash=$$(sha1sum < $(RESULTS)/3_place.odb | cut -c1-40); \
+	if [ -f $(RESULTS)/3_place.report.stamp ] && [ "$$hash" = "$$(cat $(RESULTS)/3_place.report.stamp)" ]; then \
+	  echo "place: report and images of this 3_place.odb kept"; \
+	else $(MAKE) -f $(THIS_MAKE) place-report place-images KITE_ODB=3_place.odb && \
+	  echo "$$hash" > $(RESULTS)/3_place.report.stamp; fi
 
 cts: place
 	$(call stage,cts)
@@ -64,10 +71,16 @@ route: cts
 grt: cts
 	$(ORFS) grt
 
-# Fill, final report with extraction, netlist and the merged GDS
+# Fill, final report with extraction, netlist and the merged GDS. The
+# project's final report and images are made again only when the stage wrote
+# another 6_final.odb, as for placement.
 finish: route
 	$(call stage,finish)
-	$(MAKE) -f $(THIS_MAKE) final-report final-images
+	@hash=$$(sha1sum < $(RESULTS)/6_final.odb | cut -c1-40); \
+	if [ -f $(RESULTS)/6_final.report.stamp ] && [ "$$hash" = "$$(cat $(RESULTS)/6_final.report.stamp)" ]; then \
+	  echo "finish: final report and images of this 6_final.odb kept"; \
+	else $(MAKE) -f $(THIS_MAKE) final-report final-images && \
+	  echo "$$hash" > $(RESULTS)/6_final.report.stamp; fi
 
 # ------------------------------------------------------------------------------
 # Hold ECO on the routed block, in a variant of its own
@@ -382,30 +395,36 @@ eco-clkgate: eco-close
 # The leaf buffers of the latest and earliest registers of link_clk and
 # dma_clk take a faster or slower flavour of the same footprint until each
 # skew lies KITE_SKEW_MARGIN inside its limit (flow/scripts/eco_skew.tcl),
-# which changes no placement and no wire; the script checks both. The result, FLOW_VARIANT_skew, is
-# the frozen block. It reruns only when the content of its inputs changed.
+# each swap kept only with KITE_SKEW_SETUP ps of setup left at SS, which
+# changes no placement and no wire; the script checks both. It reads the
+# threshold-voltage swap ECO's variant, SKEW_BASE (FLOW_VARIANT_swap), so
+# that the frozen block's closing chain is finish, eco-swap and eco-skew,
+# with every wire kept. The result, FLOW_VARIANT_skew, is the frozen block.
+# It reruns only when the content of its inputs changed.
+SKEW_BASE        ?= $(SWAP_VARIANT)
+SKEW_BASE_DIR     = $(KITE_WORK)/results/asap7/kite_dma/$(SKEW_BASE)
 SKEW_VARIANT     = $(FLOW_VARIANT)_skew
 SKEW_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(SKEW_VARIANT)
 SKEW_STAMP       = $(SKEW_RESULTS)/eco_skew.stamp
 KITE_SKEW_MARGIN ?= 1.5
-KITE_SKEW_SETUP  ?= 0
-SKEW_INPUTS_HASH = { cat $(SLEW_RESULTS)/6_1_fill.odb $(SLEW_RESULTS)/6_1_fill.sdc; \
-                   $(SPEF_CONTENT) $(SLEW_RESULTS)/6_final.spef; \
+KITE_SKEW_SETUP  ?= 12
+SKEW_INPUTS_HASH = { cat $(SKEW_BASE_DIR)/6_1_fill.odb $(SKEW_BASE_DIR)/6_1_fill.sdc; \
+                   $(SPEF_CONTENT) $(SKEW_BASE_DIR)/6_final.spef; \
                    cat $(KITE_ROOT)/flow/scripts/eco_skew.tcl $(KITE_ROOT)/flow/scripts/skew_balance.tcl; } \
                    | sha1sum | cut -c1-40; echo skew=$(KITE_SKEW_MARGIN) setup=$(KITE_SKEW_SETUP)
 
 .PHONY: eco-skew
-eco-skew: eco-slew
+eco-skew: eco-swap
 	@mkdir -p $(SKEW_RESULTS)
 	@hash="$$($(SKEW_INPUTS_HASH))"; \
 	if [ -f $(SKEW_STAMP) ] && [ -f $(SKEW_RESULTS)/6_final.gds ] && \
 	   [ "$$hash" = "$$(cat $(SKEW_STAMP))" ]; then \
 	  echo "eco-skew: inputs unchanged, $(SKEW_VARIANT) kept"; exit 0; fi; \
 	rm -f $(SKEW_STAMP) $(SKEW_RESULTS)/5_* $(SKEW_RESULTS)/6_*; \
-	cp $(SLEW_RESULTS)/6_1_fill.odb $(SKEW_RESULTS)/5_route.odb && \
-	cp $(SLEW_RESULTS)/6_1_fill.sdc $(SKEW_RESULTS)/5_route.sdc && \
+	cp $(SKEW_BASE_DIR)/6_1_fill.odb $(SKEW_RESULTS)/5_route.odb && \
+	cp $(SKEW_BASE_DIR)/6_1_fill.sdc $(SKEW_RESULTS)/5_route.sdc && \
 	$(ORFS) FLOW_VARIANT=$(SKEW_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_skew.tcl \
-	    RUN_LOG_NAME_STEM=5_7_eco_skew KITE_BASE_RESULTS=$(SLEW_RESULTS) \
+	    RUN_LOG_NAME_STEM=5_7_eco_skew KITE_BASE_RESULTS=$(SKEW_BASE_DIR) \
 	    KITE_SKEW_MARGIN=$(KITE_SKEW_MARGIN) KITE_SKEW_SETUP_FLOOR=$(KITE_SKEW_SETUP) && \
 	[ -f $(SKEW_RESULTS)/6_1_fill.odb ] && \
 	$(ORFS) FLOW_VARIANT=$(SKEW_VARIANT) do-6_final.sdc do-6_report do-gds && \
@@ -539,12 +558,12 @@ PROBE_SKEW_LOG     = $(KITE_WORK)/logs/asap7/kite_dma/$(PROBE_SKEW_VARIANT)/5_7_
 
 .PHONY: probe-skew-wires
 probe-skew-wires:
-	@[ -f $(SLEW_RESULTS)/6_1_fill.odb ] || { echo "probe-skew-wires: no $(SLEW_RESULTS)/6_1_fill.odb"; exit 1; }
+	@[ -f $(SKEW_BASE_DIR)/6_1_fill.odb ] || { echo "probe-skew-wires: no $(SKEW_BASE_DIR)/6_1_fill.odb"; exit 1; }
 	rm -rf $(PROBE_SKEW_RESULTS) && mkdir -p $(PROBE_SKEW_RESULTS)
-	cp $(SLEW_RESULTS)/6_1_fill.odb $(PROBE_SKEW_RESULTS)/5_route.odb
-	cp $(SLEW_RESULTS)/6_1_fill.sdc $(PROBE_SKEW_RESULTS)/5_route.sdc
+	cp $(SKEW_BASE_DIR)/6_1_fill.odb $(PROBE_SKEW_RESULTS)/5_route.odb
+	cp $(SKEW_BASE_DIR)/6_1_fill.sdc $(PROBE_SKEW_RESULTS)/5_route.sdc
 	@if $(ORFS) FLOW_VARIANT=$(PROBE_SKEW_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/probes/eco_skew_wires.tcl \
-	    RUN_LOG_NAME_STEM=5_7_probe_skew KITE_BASE_RESULTS=$(SLEW_RESULTS) \
+	    RUN_LOG_NAME_STEM=5_7_probe_skew KITE_BASE_RESULTS=$(SKEW_BASE_DIR) \
 	    KITE_SKEW_MARGIN=$(KITE_SKEW_MARGIN) > /dev/null 2>&1; then \
 	  echo "probe-skew-wires: FAIL, eco_skew.tcl passed with wires destroyed"; exit 1; fi; \
 	if [ -f $(PROBE_SKEW_RESULTS)/6_1_fill.odb ]; then \

@@ -8,14 +8,11 @@ patience = 4
 
 # The flow variant that synthesizes, places and routes the block, and the
 # variant whose routed database is judged. The closing repairs are made after
-# global routing (flow/scripts/grt_post.tcl), and the last setup misses of
-# the routed block by threshold-voltage swaps that move no cell and no wire
-# (make -f flow/flow.mk eco-vt, variant base_vt). The last slew misses are
-# repaired by buffers on the routed block, with only their nets and their
-# neighbours' routed again (make -f flow/flow.mk eco-slew, variant
-# base_slew), and the clock skew by threshold-voltage swaps of a few leaf
-# buffers (make -f flow/flow.mk eco-skew, variant base_skew), the frozen
-# block.
+# global routing (flow/scripts/grt_post.tcl); the last setup and hold misses
+# of the routed block are mended by threshold-voltage swaps made by odb, with
+# every wire kept (make -f flow/flow.mk eco-swap, variant base_swap), and the
+# clock skew by threshold-voltage swaps of a few leaf buffers (make -f
+# flow/flow.mk eco-skew, variant base_skew), the frozen block.
 [vars]
 variant = "base"
 final   = "base_skew"

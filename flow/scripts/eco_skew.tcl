@@ -114,12 +114,29 @@ foreach net [$block getNets] {
   }
 }
 
+# The latest (or earliest) leaf is often tied with others within a tenth of
+# a picosecond, so a swap is kept when it moves its own leaf inward by at
+# least 0.3 ps without widening the spread; the tied leaves follow in the
+# next trials. Where the leaf buffer has no faster (or slower) flavour left,
+# the buffer that drives it is tried: in the frozen block of the repaired
+# RTL the latest leaves of dma_clk hang under one branch buffer
+# (clkbuf_8_11_0_dma_clk), whose leaves came 449 ps late against 389 ps for
+# the earliest, and three of them were SLVT already. Every other leaf of
+# such a branch moves with it, which the spread then shows.
+proc kite_leaf_latency {clock_name net_name side} {
+  set leaves [kite_clock_leaves $clock_name]
+  if {![dict exists $leaves $net_name]} {
+    return ""
+  }
+  return [lindex [dict get $leaves $net_name] [expr {$side > 0 ? 2 : 1}]]
+}
+
 set swaps 0
 foreach {clock_name limit} {link_clk 50 dma_clk 55} {
   # The limit holds the midway arrivals; the late ones carry the 1.05 derate
   set target [expr {($limit - $margin) * 1.05}]
   set tried [dict create]
-  for {set trial 0} {$trial < 40} {incr trial} {
+  for {set trial 0} {$trial < 80} {incr trial} {
     set spread [kite_late_spread $clock_name]
     if {$spread <= $target} {
       break
@@ -143,29 +160,51 @@ foreach {clock_name limit} {link_clk 50 dma_clk 55} {
     }
     set kept 0
     foreach {net step} [list $late_net 1 $early_net -1] {
-      set driver [kite_leaf_driver $net]
-      if {$driver eq "" || [dict exists $tried "[$driver getName] $step"]} {
+      set leaf_driver [kite_leaf_driver $net]
+      if {$leaf_driver eq ""} {
         continue
       }
-      dict set tried "[$driver getName] $step" 1
-      set old [[$driver getMaster] getName]
-      set cell [kite_flavour $old $step]
-      if {$cell eq ""} {
-        continue
+      # The leaf buffer, then the buffer that drives it
+      set candidates [list $leaf_driver]
+      set input [kite_clock_input $leaf_driver]
+      if {$input ne ""} {
+        set branch [kite_net_driver [$input getNet]]
+        if {$branch ne "" && ![[$branch getMaster] isBlock]} {
+          lappend candidates $branch
+        }
       }
-      set inst [get_cells [$driver getName]]
-      replace_cell $inst $cell
-      set new_spread [kite_late_spread $clock_name]
-      set setup [kite_worst_slack max]
-      set hold  [kite_worst_slack min]
-      if {$new_spread < $spread - 0.05 && $setup >= $setup_floor && $hold >= 0} {
-        incr swaps
-        set kept 1
-        puts [format "eco_skew: %s %s %s -> %s, late spread %.1f -> %.1f ps" \
-          $clock_name [$driver getName] $old [get_full_name $cell] $spread $new_spread]
+      set before_leaf [kite_leaf_latency $clock_name [$net getName] $step]
+      foreach driver $candidates {
+        if {[dict exists $tried "[$driver getName] $step"]} {
+          continue
+        }
+        dict set tried "[$driver getName] $step" 1
+        set old [[$driver getMaster] getName]
+        set cell [kite_flavour $old $step]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [get_cells [$driver getName]]
+        replace_cell $inst $cell
+        set new_spread [kite_late_spread $clock_name]
+        set after_leaf [kite_leaf_latency $clock_name [$net getName] $step]
+        set moved [expr {$after_leaf eq "" ? 0 : $step * ($before_leaf - $after_leaf)}]
+        set setup [kite_worst_slack max]
+        set hold  [kite_worst_slack min]
+        if {($new_spread < $spread - 0.05 || ($new_spread <= $spread && $moved >= 0.3)) &&
+            $setup >= $setup_floor && $hold >= 0} {
+          incr swaps
+          set kept 1
+          puts [format "eco_skew: %s %s %s -> %s, late spread %.1f -> %.1f ps, leaf %s moved %.1f ps" \
+            $clock_name [$driver getName] $old [get_full_name $cell] $spread $new_spread \
+            [$net getName] $moved]
+          break
+        }
+        replace_cell $inst [lindex [get_lib_cells */$old] 0]
+      }
+      if {$kept} {
         break
       }
-      replace_cell $inst [lindex [get_lib_cells */$old] 0]
     }
     if {!$kept} {
       puts "eco_skew: $clock_name no swap narrows the spread further"
