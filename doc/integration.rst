@@ -9,14 +9,17 @@ Kite-DMA integration notes
 Kite-DMA is delivered as one hardened block, ``kite_dma``, with one instance
 per chip, on a die of 342.18 x 172.26 um. Port behaviour is given in the
 interface specification and the design in the block specification. Two
-databases are handed off: the frozen block (variant ``base_skew``, run
-place-base7 after its threshold-voltage, slew and clock skew ECOs) and the
-kit-update ECO of it (variant ``eco_setup``, runs/eco_kit_skew7.rst), which
-uses no banned cell and is timed with the raised M2 to M5 capacitance of the
-kit update. The chip takes the ECO block once it adopts the kit update. Both
-have the same outline, pins, pin order, logic and clock tree cells. The
-figures below are the frozen block's unless a row names the ECO block or
-another run; section 7 lists the known limits.
+databases are handed off: the frozen block (variant ``base_skew``, build 9
+of the repaired RTL after its threshold-voltage swap and clock skew ECOs,
+runs/rtl_repairs2.rst) and the kit-update ECO block (variant ``eco_setup``,
+runs/eco_kit_skew7.rst), which uses no banned cell and is timed with the
+raised M2 to M5 capacitance of the kit update. The ECO block handed off is
+still the ECO of the frozen block of the RTL before the repairs (run
+place-base7), and it carries the four faults that the repairs mend; the ECO
+of the new frozen block has not run yet. The chip takes the ECO block once
+it adopts the kit update. Both have the same outline, pins and pin order.
+The figures below are the frozen block's unless a row names the ECO block
+or another run; section 7 lists the known limits.
 
 1. Views
 ========
@@ -53,12 +56,13 @@ rules for all three corners.
 
 The table gives where each clock enters and its insertion delay, the latest
 register clock arrival at SS with the extracted parasitics, and its skew, as
-the own layout check read them on the routed place-base7 after its
-threshold-voltage, slew and clock skew ECOs (variant ``base_skew``). Each
+the own layout check read them on the routed frozen block of the repaired
+RTL after its threshold-voltage swap and clock skew ECOs (variant
+``base_skew``, ``make checks`` at commit bbd86cb). Each
 macro clock pin hangs on a buffer of its own beside the leaf buffer of its nearest flop,
 so macros are clocked with the flops around them and no leaf net carries a
 macro pin, and early clock leaves have a BUFx2 in front of their leaf buffer
-(1,714 on ``dma_clk``, 87 on ``link_clk``), which moves the earliest
+(204 on ``dma_clk`` and 31 on ``link_clk`` in ``base_skew``, counted by name in its database), which moves the earliest
 registers later.
 
 .. table:: Clock entry and insertion delay
@@ -66,13 +70,13 @@ registers later.
    ==========  ==============================  ===========  ===========  ===============  ==========
    Clock       Pin (edge, layer, offset)       Insertion    Skew         Insertion, ECO   Skew, ECO
    ==========  ==============================  ===========  ===========  ===============  ==========
-   dma_clk     south, M5, x = 174.56 um        405.8 ps     51.4 ps      414.2 ps         53.7 ps
-   link_clk    west, M4, y = 86.97 um          410.0 ps     45.3 ps      420.6 ps         47.3 ps
-   apb_clk     south, M5, x = 174.78 um        88.3 ps      3.6 ps       89.1 ps          3.6 ps
+   dma_clk     south, M5, x = 174.56 um        414.4 ps     52.5 ps      414.2 ps         53.7 ps
+   link_clk    west, M4, y = 86.97 um          380.0 ps     35.3 ps      420.6 ps         47.3 ps
+   apb_clk     south, M5, x = 174.78 um        88.0 ps      3.5 ps       89.1 ps          3.6 ps
    ==========  ==============================  ===========  ===========  ===============  ==========
 
-The ECO columns are the same check on ``eco_setup`` with its extraction
-under the raised rules (``make checks-eco``): its route routed every net
+The ECO columns are the same check on ``eco_setup`` (of the RTL before the
+repairs) with its extraction under the raised rules (``make checks-eco``): its route routed every net
 again, the clock nets too, and the raised capacitance slows the clock wires
 on M2 to M5. A chip that moves to the ECO block balances its clock to the
 ECO's insertion delay.
@@ -140,12 +144,13 @@ bump plan below, which the block's drop analysis assumes.
 The limit of 3% static drop applies to the chip as a whole, so the drop inside
 the block and the drop of the chip above it add. The block takes 2% (14 mV at
 0.7 V) and leaves 1% to the bumps, the package and the chip grid. The whole
-sign-off run on ``base_skew`` (run skew7) read 1.25% (8.76 mV) on VDD and
-1.58% (11.1 mV) on VSS with these sources, at 177.7 mW in the workload run.
+sign-off run on ``base_skew`` (run base19) read 1.23% (8.6 mV) on VDD and
+1.37% (9.6 mV) on VSS with these sources, at 176.5 mW in the workload run.
 The whole sign-off run on the ECO block ``eco_setup`` (run kite_dma_eco)
 read 1.26% (8.84 mV) on VDD and 1.61% (11.3 mV) on VSS at 179.3 mW; its
-macro power was 85.0 mW against 84.9 mW in skew7, so the table below holds
-for both blocks to within 0.1 mW in all. Both macro figures, and so both
+macro power was 85.0 mW against 84.9 mW in base19 and in skew7 (the frozen
+block of the RTL before the repairs), so the table below holds for both
+blocks to within 0.1 mW in all. Both macro figures, and so both
 totals, hold twice over the macros' power: ``signoff`` adds the
 specification's analysis figures (``power.macro_mw`` of the sign-off
 configuration, 32 mW over the 13 macros) to each macro instance on top of
@@ -156,7 +161,7 @@ workload run's instance table gives.
 The SRAM power figures are listed below. The specification's figures are
 estimates for analysis; the workload figures are the sign-off's power
 analysis at TT with the workload run's activity (instance table of the whole
-sign-off run on ``base_skew``, run skew7: internal, switching and leakage
+sign-off run on the frozen block of the RTL before the repairs, run skew7: internal, switching and leakage
 power per macro), and the Liberty figures the clock-pin energy of the kit's
 typical-only models at 900 MHz, so both are estimates too. The models give
 each macro a fixed energy per clock edge, so the workload figure follows the
@@ -205,11 +210,12 @@ register clock pin.
 7. Known limits
 ===============
 
-- Three closing ECOs on the routed database stand between the routed run
-  and the handed-off block: 23 threshold-voltage swaps for setup, 29 slew
-  buffers with 852 nets routed again, and 6 clock leaf buffers swapped for
-  skew (runs/route_base7.rst). ``dma_clk`` skew is 51.4 ps against 55 ps and
-  setup at SS is +17.4 ps in the project's final report.
+- Two closing ECOs on the routed database, both keeping every wire, stand
+  between the routed run and the handed-off frozen block: 8
+  threshold-voltage swaps for setup and hold, and 10 clock buffers (9
+  leaves and one branch) swapped for skew (runs/rtl_repairs2.rst, section
+  10). ``dma_clk`` skew is 52.5 ps against 55 ps and setup at SS is +15.0
+  ps in the project's final report and in the whole sign-off run.
 - The SRAM views are typical only, so every figure that touches a macro is
   an estimate.
 - The ECO block (``eco_setup``) was routed again as a whole, so its wires

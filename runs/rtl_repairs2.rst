@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. rtl_repairs2.rst  Clock-gated block of the repaired RTL, closed on the routed database
+.. rtl_repairs2.rst  Blocks of the repaired RTL, closed on the routed database
 .. ----------------------------------------------------------------------------
 
-=====================================================================
-Clock-gated block of the repaired RTL, closed on the routed database
-=====================================================================
+=========================================================
+Blocks of the repaired RTL, closed on the routed database
+=========================================================
 
 1. Build from an empty folder
 =============================
@@ -319,5 +319,139 @@ routing, goals and record had not ended, so it gave no verdict.
    eco-resize-lp``).
 
 .. figure:: images/lp4_congestion.png
+
+   Its routing congestion.
+
+10. Frozen block: detailed route and closing stages
+====================================================
+
+The detailed route of ``base`` (build 9, section 7) ran alone at the start
+of the next session (ORFS ``route`` on the kept global route, 8 threads,
+``/var/cache`` swap file of 48 GB): 2 h 24 min, peak 48.9 GB resident with
+up to 24 GB in swap, 58,609 violations after the first pass, 8,175 and
+5,596 after the next two, and 0 after the sixth. The final stage
+(``make -f flow/flow.mk finish FLOW_VARIANT=base``) took 15 minutes. The
+project's final report, with the extracted parasitics:
+
+.. code-block:: text
+
+   clock      check      wns_ps       tns_ps  endpoints
+   dma_clk    setup       -11.6        -22.2      57526
+   dma_clk    hold          2.9          0.0      57478
+   link_clk   setup       139.7          0.0       2906
+   link_clk   hold          7.8          0.0       2902
+
+   Design area 31050 um^2 54% utilization.
+
+An OpenROAD session on the routed block with its SPEF at SS and FF and
+``scan_mode`` free counted 0 slew and 0 capacitance misses, so the slew
+ECO that release 1.0 of the RTL before the repairs needed
+(``eco_slew.tcl``, 29 buffers and a route of 852 nets) has nothing to do
+here, and it would stop with an error. The frozen block's closing chain is
+now that of release 1.1, with every wire kept: ``eco-swap`` and then
+``eco-skew`` (``flow/flow.mk``); ``eco-vt`` and ``eco-slew`` stay in the
+tree but leave the chain.
+
+``make -f flow/flow.mk eco-swap FLOW_VARIANT=base`` (variant
+``base_swap``): 7 cells to a faster flavour for the two setup endpoints
+and one launch flop one flavour slower for hold, made by odb with 171,783
+routed nets unchanged:
+
+.. code-block:: text
+
+   eco_swap: before
+   eco_swap: setup violators 2, hold violators 0
+   eco_swap: hold u_tx_path/u_tx_mover/u_realign/read_header_q[39]$_DFF_P_/D u_tx_path/u_tx_mover/command_header_q[39]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, 2.9 -> 9.8 ps
+   eco_swap: 8 swaps written to .../base_swap/swaps.txt
+   eco_swap: setup 15.0 ps, hold 4.8 ps
+   eco_swap_apply: 8 cells swapped, 171783 routed nets unchanged
+
+``make -f flow/flow.mk eco-skew FLOW_VARIANT=base`` (variant
+``base_skew``, the frozen block) read ``base_swap``. Its first run, with
+the rule of release 1.0 (a swap kept only when the late spread narrows by
+more than 0.05 ps), took the dma_clk late spread at SS from 65.2 to
+60.4 ps with 6 swaps and stopped, against a target of 56.2 ps (55 ps less
+the 1.5 ps margin, times the 1.05 derate). The leaves then latest,
+``clknet_leaf_2289`` and ``2291`` at 449.1 and 449.0 ps, were tied, so a
+swap of either narrowed the spread by 0.1 ps at most; the next ones, at
+445.9 and 445.5 ps, were already SLVT; and the earliest two were tied at
+388.7 ps. All of those leaves hang under one branch buffer,
+``clkbuf_8_11_0_dma_clk``. The script now keeps a swap that moves its
+own leaf inward by at least 0.3 ps without widening the spread, and tries
+the buffer that drives a leaf when the leaf buffer has no flavour left.
+The second run (``5_7_eco_skew.log``, names shortened):
+
+.. code-block:: text
+
+   eco_skew: dma_clk registers from 387.9 to 453.0 ps late at SS (65.2 ps) on 2322 leaves
+   eco_skew: dma_clk clkbuf_leaf_2284 L -> SL, late spread 65.2 -> 64.8 ps, leaf moved 7.3 ps
+   eco_skew: dma_clk clkbuf_leaf_2285 L -> SL, late spread 64.8 -> 63.7 ps, leaf moved 7.3 ps
+   eco_skew: dma_clk clkbuf_leaf_2286 L -> SL, late spread 63.7 -> 61.2 ps, leaf moved 7.2 ps
+   eco_skew: dma_clk clkbuf_leaf_2289 L -> SL, late spread 61.2 -> 61.2 ps, leaf moved 7.0 ps
+   eco_skew: dma_clk clkbuf_leaf_2291 L -> SL, late spread 61.2 -> 58.2 ps, leaf moved 6.9 ps
+   eco_skew: dma_clk clkbuf_8_11_0 L -> SL, late spread 58.2 -> 57.5 ps, leaf moved 6.4 ps
+   eco_skew: dma_clk clkbuf_leaf_1967 L -> SL, late spread 57.5 -> 57.1 ps, leaf moved 6.2 ps
+   eco_skew: dma_clk clkbuf_leaf_1974 L -> SL, late spread 57.1 -> 56.7 ps, leaf moved 6.2 ps
+   eco_skew: dma_clk clkbuf_leaf_1453 L -> R, late spread 56.7 -> 56.6 ps, leaf moved 8.8 ps
+   eco_skew: dma_clk clkbuf_leaf_1454 L -> R, late spread 56.6 -> 56.1 ps, leaf moved 8.8 ps
+   eco_skew: dma_clk late spread 56.1 ps, target 56.2 ps
+   eco_skew: 171783 nets with wires before the swaps, 0 without after
+   eco_skew: 10 clock buffers swapped to another threshold voltage, no cell moved
+
+link_clk's late spread was 38.3 ps against its target of 50.9 ps. Setup
+stayed +15.0 ps and hold went from +4.8 to +5.5 ps in the session; the
+project's final report on ``base_skew`` gives the same, 31,050 um2 and 54%
+utilization.
+
+11. Own checks and whole sign-off run on base_skew
+==================================================
+
+Beside the run below, ``make views-frozen`` wrote the views of
+``base_skew`` (one OpenROAD run a corner, 4 threads, 17 minutes), ``make
+checks`` passed: its 17 checks (every one PASS) and the floorplan check, and ``make -f flow/flow.mk
+probe-skew-wires FLOW_VARIANT=base`` stopped the changed ``eco_skew.tcl``
+on its wire check (section 10). From ``build/checks/summary.txt``:
+
+.. code-block:: text
+
+   CHECK skew_dma_clk PASS 52.5 ps over 27802 registers at SS, SPEF, limit 55 ps
+   CHECK skew_link_clk PASS 35.3 ps over 1174 registers at SS, SPEF, limit 50 ps
+   CHECK insertion_dma_clk PASS 414.4 ps at SS, SPEF, limit 480 ps
+   CHECK insertion_link_clk PASS 380.0 ps at SS, SPEF, limit 480 ps
+   CHECK slvt_share PASS 24802 of 169949 instances, limit 35%
+   CHECK utilization PASS 53.7% of the core, limit 70%
+   CHECK scan_chain_order PASS 19 chains hold the stitched flops in the stitched order
+   CHECK scan_shift PASS 19 chains shift 1802 bits intact
+   CHECK endpoints_func PASS 0 unconstrained endpoints (0 scan enable pins), 0 of 29076 register clock pins unclocked (0 by check_setup), kite_dma_func.sdc
+   CHECK endpoints_shift PASS 0 unconstrained endpoints (0 scan enable pins), 0 of 29076 register clock pins unclocked (0 by check_setup), kite_dma_shift.sdc
+
+The whole run, ``signoff run signoff/kite_dma.toml -j 8 --record --out
+build/signoff/base19`` at commit bbd86cb (5,875 s, the routing group
+last), gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2233 s
+   PASS  clocks       22 of 22 items passed, 4810 s
+   PASS  ir           2 of 2 items passed, 5102 s
+   PASS  routing      6 of 6 items passed, 5875 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS kite_dma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +15.0 ps at SS, hold +5.5 ps at FF (``u_tx_path/u_tx_mover/u_realign``),
+clock slew 42.3 ps at TT, port skew 31.5 ps, drop 1.37% (9.6 mV) on VSS and
+1.23% on VDD, 176.5 mW at TT in the workload run (clock 30.6, sequential
+37.7, combinational 23.4, macros 84.9), 230.0 and 230.4 Gb/s, 144,790 logic
+cells of 160,999 in synthesis. Its 18 figures replaced the ``kite_dma`` rows
+of ``runs/signoff.csv``, which held those of run ``skew7`` on the frozen
+block of the RTL before the repairs (setup +17.4 ps, hold +9.0 ps, 177.7
+mW). The kit-update ECO on this block, ``make eco-kit``, has not run yet.
+
+.. figure:: images/base9_layout.png
+
+   Routed layout of the frozen block of the repaired RTL after its closing
+   stages (``base_skew/6_final.odb``, ``make eco-skew``).
+
+.. figure:: images/base9_congestion.png
 
    Its routing congestion.

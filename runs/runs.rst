@@ -72,6 +72,9 @@ violation count after its last pass.
    lp_resize         clock gate ICGx4      routed      +20.8      0         +3.8    0         0    28,140      rtl_repairs2.rst
    base (build 9)    repaired RTL          global      +9.9       0         +7.1    0                          rtl_repairs2.rst
    base (build 9)    repaired RTL          DR stopped                                                          rtl_repairs2.rst
+   base (build 9)    repaired RTL          routed      -11.6      -22.2     +2.9    0         0    31,050      rtl_repairs2.rst
+   base_swap         setup, hold swaps     routed      +15.0      0         +4.8    0         0    31,050      rtl_repairs2.rst
+   base_skew         clock leaf swaps      routed      +15.0      0         +5.5    0         0    31,050      rtl_repairs2.rst
    closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
    route-trial       as place-base3        CTS         -47.7      -3404     +11.5                              route_trial.rst
    route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst
@@ -81,8 +84,11 @@ violation count after its last pass.
 Sign-off runs of release 1.0
 ============================
 
-The two whole ``signoff`` runs with ``--record`` whose figures release 1.0
-hands off (runs/signoff.csv holds their figures):
+Whole ``signoff`` runs with ``--record`` of release 1.0. Release 1.0 now
+hands off the frozen block of the repaired RTL (``base19``) and the
+kit-update ECO block of the RTL before the repairs (``kite_dma_eco``);
+runs/signoff.csv holds their figures. ``skew7`` judged the frozen block
+of the RTL before the repairs, whose figures ``base19`` replaced.
 
 .. table:: Release sign-off runs
 
@@ -91,12 +97,13 @@ hands off (runs/signoff.csv holds their figures):
    ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
    skew7           base_skew     b57279d   SIGNOFF PASS    +17.4   +9.0    1.58%     177.7 mW  route_base7.rst
    kite_dma_eco    eco_setup     21476d9   SIGNOFF PASS    +3.0    +10.0   1.61%     179.3 mW  eco_kit_skew7.rst
+   base19          base_skew     bbd86cb   SIGNOFF PASS    +15.0   +5.5    1.37%     176.5 mW  rtl_repairs2.rst
    ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
 
 Setup and hold here are ``signoff``'s worst figures over its corners in ps
 (setup at SS, hold at FF), and drop its worst rail.
 
-Both blocks were then judged with the release bars at commit 39c365a, the
+The two blocks of the RTL before the repairs were judged with the release bars at commit 39c365a, the
 two runs side by side at ``-j 6`` (``signoff run signoff/kite_dma.toml -j 6
 --release --out build/signoff/release_frozen`` and the same with
 ``signoff/kite_dma_eco.toml`` and ``build/signoff/release_eco``):

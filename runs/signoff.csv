@@ -4,19 +4,19 @@ kite_dma,bench_lookups_per_cycle,1
 kite_dma,bench_rx_gbps,230.4
 kite_dma,bench_tunnel_latency_cycles,2
 kite_dma,bench_tx_gbps,230
-kite_dma,cell_area_um2,24271.1
+kite_dma,cell_area_um2,24214.8
 kite_dma,core_area_um2,57831.3
 kite_dma,die_area_um2,58943.9
 kite_dma,excepted_endpoints,4126
 kite_dma,exceptions,12
-kite_dma,hold_slack_ns,0.008982
+kite_dma,hold_slack_ns,0.005488
 kite_dma,max_delays_ns,12.111
 kite_dma,period_ns,1.111
-kite_dma,power_mw,177.715
-kite_dma,setup_slack_ns,0.01736
-kite_dma,synth_cells,160698
+kite_dma,power_mw,176.485
+kite_dma,setup_slack_ns,0.015016
+kite_dma,synth_cells,160999
 kite_dma,timed_endpoints,121184
-kite_dma,wire_length_um,1.4188e+06
+kite_dma,wire_length_um,1.46031e+06
 kite_dma_eco,bench_cycles,21638
 kite_dma_eco,bench_lookups_per_cycle,1
 kite_dma_eco,bench_rx_gbps,230.4

@@ -9,7 +9,7 @@ tunnel bus across the block in both directions. It is built in ASAP7 at
 900 MHz with OpenROAD-flow-scripts, with 13 SRAM macros, and judged by the
 installed `signoff` command, which is a tool that this project needs.
 
-![Routed layout, run place-base7 after its closing ECOs](runs/images/route7_layout_small.png)
+![Routed layout of the frozen block of the repaired RTL, variant base_skew](runs/images/base9_layout_small.png)
 
 ## Current state
 
@@ -27,36 +27,36 @@ instead of `scan_en`, so that every gated flop is clocked in OpenSTA, with
 an own check
 (`check-endpoints`) that fails on any unconstrained endpoint.
 
-Status: release 1.1 is built again from the repaired RTL and signed off
-(`lp_resize`, `runs/rtl_repairs2.rst`): SIGNOFF PASS in its whole `signoff`
-run with `--record`, and every own check passes (Release 1.1 below).
-Release 1.0, the frozen block `base_skew` and its
-kit-update ECO `eco_setup`, has not been built again yet: the frozen
-block `base` of the repaired RTL is through global routing (setup +9.9
-ps, hold +7.1 ps); its detailed route was started twice and stopped
-each time to free the memory for release 1.1's sign-off runs
-(`runs/rtl_repairs2.rst`, section 7). The release 1.0 blocks, and every figure of the Release 1.0,
-Status and Targets sections below, are of the RTL before the repairs, and
-they carry the four faults. `tb/pending` holds one row, `*`, which is
-locked.
+Status: release 1.1 (`lp_resize`) and release 1.0's frozen block
+(`base_skew`) are built again from the repaired RTL and signed off, each
+with SIGNOFF PASS in a whole `signoff` run with `--record`, and every own
+check passes on both (`runs/rtl_repairs2.rst`). Release 1.0's kit-update ECO block,
+`eco_setup`, has not been built again from the new frozen block: its ECO
+routes every signal net again (about 2.5 hours with the machine's memory to
+itself), which did not fit in the session that signed off the frozen block.
+The ECO block and every figure of its column below are still those of the
+RTL before the repairs, and it carries the four faults. `tb/pending` holds
+one row, `*`, which is locked.
 
 ## Release 1.0
 
-Release 1.0 hands off two routed databases of one RTL (frozen at commit
-f62f485): the frozen block, variant `base_skew`, and its kit-update ECO,
-variant `eco_setup`. Their figures come from commit b57279d (frozen block,
-whole `signoff` run `skew7`) and commit 21476d9 (ECO block, whole `signoff`
-run `kite_dma_eco`); the commits after them record these figures and add
-the scan chain order check. Both blocks are signed off: SIGNOFF PASS for
-`kite_dma` and for `kite_dma_eco`, each in one whole run with `--record`,
-and every own check passes on both (Status). The release runs, `signoff run
-signoff/kite_dma.toml -j 6 --release --out build/signoff/release_frozen` and
-`signoff run signoff/kite_dma_eco.toml -j 6 --release --out
-build/signoff/release_eco`, side by side at commit 39c365a (2026-12-24,
-about 100 minutes), gave SIGNOFF PASS for both with the release bars (29
-and 30 groups passed, nothing open), their record groups finding every
-main figure as recorded (20 of 20 items each), and the same setup, hold,
-drop, power and clock slew figures as the recorded runs.
+Release 1.0 hands off two routed databases: the frozen block, variant
+`base_skew`, and its kit-update ECO, variant `eco_setup`.
+
+The frozen block is built from the repaired RTL (commit 698d8ae) at commit
+bbd86cb and signed off: the whole run `base19` (`signoff run
+signoff/kite_dma.toml -j 8 --record --out build/signoff/base19`, at commit
+bbd86cb, 5,875 s) gave SIGNOFF PASS for `kite_dma` (Status). No release run
+(`--release`) has been made on it.
+
+The kit-update ECO block handed off is still that of the RTL before the
+repairs (frozen at commit f62f485), made from that RTL's frozen block of
+run place-base7 and signed off by the whole run `kite_dma_eco` at commit
+21476d9 (SIGNOFF PASS, 29 groups); both blocks of that RTL also passed
+their release runs at commit 39c365a (`runs/runs.rst`). It carries the
+four faults of the current state, and its database is not in the build
+folder of this machine any more. `make eco-kit` makes it again from the
+new frozen block.
 
 ## Release 1.1
 
@@ -144,76 +144,80 @@ and the own checks and final report of `lp_resize` named above.
 
 ## Status
 
-The frozen block is variant `base_skew` of run place-base7
-(`runs/route_base7.rst`): built from synthesis with the closing repairs made
-after global routing, routed with 0 violations in one detailed route, then
-closed by three ECOs on the routed database: 23 threshold-voltage swaps for
-setup (`make eco-vt`, variant `base_vt`), 29 buffers for the last slew misses
-with 852 nets routed again (`make eco-slew`, variant `base_slew`), and 6
-threshold-voltage swaps of clock leaf buffers for skew (`make eco-skew`,
-variant `base_skew`). The whole `signoff` run on it (`signoff run
-signoff/kite_dma.toml -j 6 --record --out build/signoff/skew7`, at commit
-b57279d) gave SIGNOFF PASS for `kite_dma`: 28 groups passed.
+The frozen block is variant `base_skew` of build 9 of the repaired RTL
+(`runs/rtl_repairs2.rst`, sections 7, 10 and 11): built from synthesis
+with the closing repairs made after global routing, routed with 0
+violations in one detailed route (2 h 24 min), then closed on the routed
+database by two stages that keep every wire: 8 threshold-voltage swaps
+for setup and hold (`make eco-swap`, variant `base_swap`) and 10 swaps of
+clock buffers for dma_clk skew, each kept only with 12 ps of setup left at
+SS (`make eco-skew`, variant `base_skew`). The routed block had no slew or
+capacitance miss, so the slew ECO that the RTL before the repairs needed
+is not part of the chain any more (Building and testing). The whole
+`signoff` run on it (`base19`, at commit bbd86cb) gave SIGNOFF PASS for
+`kite_dma`: 28 groups passed, among them slack (45 of 45: setup +15.0 ps at SS, hold +5.5 ps at FF), clocks (22 of 22: clock slew 42.3 ps at TT), electrical, goals (6 of 6), ir (1.37% on VSS, 1.23% on VDD), power (176.5 mW at TT in the workload run), routing (6 of 6), drc, lvs, gatesim, bench, mutants (survivor 98 only) and rtl; frozen, antenna, rebuilt, levels, faults and record had nothing to judge, and its 18 figures replaced the `kite_dma` rows of `runs/signoff.csv`. Every own check passes on it: `make checks` at commit
+bbd86cb (RTL checks, scan shift with order, length and membership,
+layout targets, floorplan, and endpoints in both modes; reports in
+`build/checks`), and `make views-frozen` wrote its views to
+`build/views/base_skew`.
 
-The kit-update ECO (`runs/eco_kit_skew7.rst`) read `base_skew`, swapped its
-15,009 banned inverters (INVx1 in R, L and SL) for INVx2, repaired with the
-raised M2 to M5 capacitance (70 cells added, 5,078 frozen cells moved),
-routed every signal net again from its global route (2 h 21 min, 0
-violations) and wrote variant `eco`. Its extracted setup was -14.6 ps, and
-16 threshold-voltage swaps on the routed block (`eco/eco_setup.tcl`, variant
-`eco_setup`) took it to +3.0 ps with no cell moved and no wire lost. The
-acceptance script passed: 0 banned cells, every macro and tunnel flop in
-place, 97.0% of the other instances at their frozen place. The whole
-`signoff` run on it (`signoff run signoff/kite_dma_eco.toml -j 10 --record
---out build/signoff/kite_dma_eco`, at commit 21476d9, 6,252 s) gave SIGNOFF
-PASS for `kite_dma_eco`: 29 groups passed, among them frozen (9 of 9),
-lvs, drc, routing (6 of 6), slack (45 of 45), clocks, ir and goals (7 of
-7); antenna, rebuilt, levels, faults and record had nothing to judge, and
-its 18 figures were added to `runs/signoff.csv`. An earlier whole run at
-f89591d had stopped on a full disk during its routing check, after 27
-groups, and gave no verdict (`runs/eco_kit_skew7.rst`, section 7).
+The kit-update ECO block `eco_setup` is of the RTL before the repairs
+(`runs/eco_kit_skew7.rst`): the ECO read that RTL's `base_skew`, swapped
+its 15,009 banned inverters (INVx1 in R, L and SL) for INVx2, repaired
+with the raised M2 to M5 capacitance (70 cells added, 5,078 frozen cells
+moved), routed every signal net again from its global route (2 h 21 min,
+0 violations) and wrote variant `eco`. Its extracted setup was -14.6 ps,
+and 16 threshold-voltage swaps on the routed block (`eco/eco_setup.tcl`,
+variant `eco_setup`) took it to +3.0 ps with no cell moved and no wire
+lost. The acceptance script passed: 0 banned cells, every macro and
+tunnel flop in place, 97.0% of the other instances at their frozen place.
+The whole `signoff` run on it (`signoff run signoff/kite_dma_eco.toml -j
+10 --record --out build/signoff/kite_dma_eco`, at commit 21476d9, 6,252 s)
+gave SIGNOFF PASS for `kite_dma_eco`: 29 groups passed, among them frozen
+(9 of 9), lvs, drc, routing (6 of 6), slack (45 of 45), clocks, ir and
+goals (7 of 7). `make checks-eco` passed on it at commit 39c365a. The
+frozen block of the repaired RTL holds 15,125 banned inverters (14,772
+INVx1 R, 280 SL, 73 L) and no SLVT flop, for the next ECO to replace.
 
-Release 1.0 has no pending row: no check failed on either block. Every own check
-passes on both blocks: `make checks` on `base_skew` and `make checks-eco` on
-`eco_setup`, both run at commit 39c365a (2026-12-24, 3 and 11 minutes with
-the builds kept; reports in `build/checks` and `build/checks_eco`), the
-scan check with its order and length comparison among them.
+Release 1.0 has no pending row: no check failed on the frozen block of
+the repaired RTL or on the ECO block of the RTL before the repairs.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of the frozen block and of the kit-update ECO block, with the commit
-and run that produced it. Figures that rest on the kit's typical-only SRAM
-views are estimates. Power and drop are `signoff`'s, which adds the
-specification's analysis figures of the SRAM macros (32 mW in all) to their
-instance power (integration notes, section 5). "Whole run" is the `signoff` run named above for each
-block (`skew7` at b57279d, `kite_dma_eco` at 21476d9), both recorded in
-`runs/signoff.csv`; "own checks" is `make checks` on `base_skew` and `make
-checks-eco` on `eco_setup`, both at 39c365a. The ECO block is timed and
-extracted with the kit update's raised M2 to M5 capacitance.
+result of the frozen block of the repaired RTL and of the kit-update ECO
+block of the RTL before the repairs, with the run that produced it.
+Figures that rest on the kit's typical-only SRAM views are estimates. Power
+and drop are `signoff`'s, which adds the specification's analysis figures
+of the SRAM macros (32 mW in all) to their instance power (integration
+notes, section 5). "Whole run" is the `signoff` run named above for each
+block (`base19` at bbd86cb, `kite_dma_eco` at 21476d9), both recorded in
+`runs/signoff.csv`; "own checks" is `make checks` on `base_skew` at
+bbd86cb and `make checks-eco` on `eco_setup` at 39c365a. The ECO block is
+timed and extracted with the kit update's raised M2 to M5 capacitance.
 
-| Target | Specification | Frozen block (`base_skew`) | Kit-update ECO (`eco_setup`) | Source |
+| Target | Specification | Frozen block (`base_skew`, repaired RTL) | Kit-update ECO (`eco_setup`, RTL before the repairs) | Source |
 |---|---|---|---|---|
 | Transmit and receive throughput, messages of 1,000 bytes or more (workload run: 1,500 to 6,000 bytes) | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | 230.0 and 230.4 Gb/s | whole runs (bench) |
 | Lookups per cycle | at least 0.998 | 1.000 | 1.000 | whole runs (bench) |
 | Pass-through latency | exactly 2 link_clk cycles | 2 | 2 | whole runs (bench) |
-| Lookup latency | at most 5 cycles | 4 cycles | same RTL | own checks (RTL) |
-| Sequence update | one cycle for back-to-back packets | 1 cycle | same RTL | own checks (RTL) |
-| Control outputs after reset | none unknown | 0 unknown bits | same RTL; gate simulation passed | own checks (RTL), whole run (gatesim) |
-| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 171,693 placed, 144,464 logic (size passed) | 171,763 placed, 144,464 logic (size passed) | whole runs |
-| Setup at SS, 5% OCV, extracted | met | +17.4 ps | +3.0 ps | whole runs (slack) |
-| Hold at SS, TT and FF, extracted | met | +9.0 ps (FF) | +10.0 ps (FF) | whole runs (slack) |
-| Static IR drop | at most 3% per rail | 1.58% (11.1 mV) worst rail at 177.7 mW | 1.61% (11.3 mV) worst rail at 179.3 mW | whole runs (ir, power) |
-| Clock slew (`clocks`) | 60 ps at TT | 33.0 ps | 35.2 ps | whole runs (clocks) |
+| Lookup latency | at most 5 cycles | 4 cycles | 4 cycles | own checks (RTL) |
+| Sequence update | one cycle for back-to-back packets | 1 cycle | 1 cycle | own checks (RTL) |
+| Control outputs after reset | none unknown | 0 unknown bits; gate simulation passed | 0 unknown bits; gate simulation passed | own checks (RTL), whole runs (gatesim) |
+| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 169,949 placed, 144,790 logic (size passed) | 171,763 placed, 144,464 logic (size passed) | whole runs |
+| Setup at SS, 5% OCV, extracted | met | +15.0 ps | +3.0 ps | whole runs (slack) |
+| Hold at SS, TT and FF, extracted | met | +5.5 ps (FF) | +10.0 ps (FF) | whole runs (slack) |
+| Static IR drop | at most 3% per rail | 1.37% (9.6 mV) worst rail at 176.5 mW | 1.61% (11.3 mV) worst rail at 179.3 mW | whole runs (ir, power) |
+| Clock slew (`clocks`) | 60 ps at TT | 42.3 ps | 35.2 ps | whole runs (clocks) |
 | Data slew | at most 0.32 ns | met (electrical) | met (electrical) | whole runs (electrical) |
-| Utilization | 50% at the start | 50% placed, 53.8% routed | 54.2% | own checks |
-| SLVT share | at most 35% of instances | 14.4% (24,695 of 171,693) | 14.4% (24,703 of 171,763) | own checks |
-| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 51.4 and 45.3 ps | 53.7 and 47.3 ps | own checks |
-| Insertion delay | at most 480 ps | 405.8, 410.0, 88.3 ps (dma, link, apb) | 414.2, 420.6, 89.1 ps | own checks |
+| Utilization | 50% at the start | 50% placed, 53.7% routed | 54.2% | own checks |
+| SLVT share | at most 35% of instances | 14.6% (24,802 of 169,949) | 14.4% (24,703 of 171,763) | own checks |
+| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 52.5 and 35.3 ps | 53.7 and 47.3 ps | own checks |
+| Insertion delay | at most 480 ps | 414.4, 380.0, 88.0 ps (dma, link, apb) | 414.2, 420.6, 89.1 ps | own checks |
 | Scan chains | 19 chains shift intact, each with the stitcher's flops, order and length | 19 of 19 (29,027 flops), order and length as stitched | 19 of 19 (29,027 flops), order and length as stitched | own checks |
 | Tunnel columns | only pass-through cells | 0 other cells | 0 other cells | own checks |
-| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC 0 | 0 router violations, DRC 0 | whole runs (routing, drc) |
-| Banned cells after the kit update | none | 15,009 INVx1 (14,652 R, 292 SL, 65 L), no SLVT flop | 0 | ECO acceptance (a) |
+| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC passed | 0 router violations, DRC 0 | whole runs (routing, drc) |
+| Banned cells after the kit update | none | 15,125 INVx1 (14,772 R, 280 SL, 73 L), no SLVT flop | 0 | count by odb on `base_skew`; ECO acceptance (a) |
 | Macros and tunnel flops in place | all | | 13 macros, 1,152 tunnel flops, 0 moved | ECO acceptance (b) |
 | Other instances unmoved | at least 95% | | 97.02% (165,463 of 170,541 without fill, decap and taps; 92.88% with them) | ECO acceptance (c) |
 | Frozen outline, pins, pin order, logic, clock tree, M8 and M9 | unchanged | | frozen group passed (9 of 9); `signoff` counts 15,027 cells resized, 70 added, 5,078 moved, 95,819 nets routed again | ECO whole run (frozen) |
@@ -231,36 +235,45 @@ with its failing test.
 
 ## Closed and open
 
-Closed:
+Closed in release 1.0's frozen block (repaired RTL, `base_skew`,
+`runs/rtl_repairs2.rst`, sections 10 and 11):
 
-- The complete RTL at full size passes its bench runs on RTL and on the
-  routed netlists (`signoff`'s bench and gatesim), coverage, mutants (one
-  survivor, mutant 98, which changes only an order that the specification
-  leaves free), equivalence, structure, size, crossings, DRC, the
-  connectivity trace that stands in for LVS, grid, placement, parasitics,
-  corners, electrical, slack, clocks, ir, power and routing: SIGNOFF PASS
-  in the whole run on `base_skew` (`skew7`) and in the whole run on
-  `eco_setup` (`kite_dma_eco`), which also passed the frozen group.
-- Setup and hold at every corner on the frozen block, after 23
-  threshold-voltage swaps on the routed block; -11.4 ps on 6 endpoints
-  before them.
-- Data slew: 42 pins over 0.32 ns on the loads of long mover nets, whose
-  extracted wires were twice as slow as any estimate before routing, closed
-  by 29 buffers on the routed block (`flow/scripts/eco_slew.tcl`).
-- Clock skew: 51.4 ps on `dma_clk` and 45.3 ps on `link_clk` (limits 55 and
-  50 ps) on the frozen block, 53.7 and 47.3 ps on the ECO block.
-- Detailed routing: 0 violations in the route of the block (121 minutes),
-  the route of the slew ECO (82 minutes) and the full route of the
-  kit-update ECO (141 minutes).
+- The whole `signoff` run `base19` at commit bbd86cb: SIGNOFF PASS for
+  `kite_dma` (28 groups; setup +15.0 ps at SS, hold +5.5 ps at FF, clock slew 42.3 ps at TT, drop 1.37%, 176.5 mW).
+- Setup -11.6 ps at SS on 2 endpoints in the routed block's final report,
+  and hold +2.9 ps: 7 cells to a faster flavour and one launch flop one
+  flavour slower (`eco-swap`, made by odb), every wire kept; +15.0 and
+  +4.8 ps.
+- Data slew and capacitance: no miss on the routed block (SS and FF,
+  `scan_mode` free), so the slew ECO of the RTL before the repairs has
+  nothing to do.
+- Clock skew: dma_clk's late spread at SS was 65.2 ps against a target of
+  56.2 ps. `eco_skew.tcl` now keeps a swap that moves its own leaf inward
+  when the latest leaves are tied, and tries the branch buffer above a
+  leaf that has no flavour left: 9 leaf buffers and one branch buffer,
+  56.1 ps, every wire kept; the own check reads 52.5 ps on dma_clk and
+  35.3 ps on link_clk (limits 55 and 50). The wire check of the changed
+  script still fails on a bad input (`make -f flow/flow.mk
+  probe-skew-wires FLOW_VARIANT=base`: 11 nets lost their wires, and the
+  script stopped).
+- Detailed routing: 0 violations after six passes (2 h 24 min, 48.9 GB
+  peak, run alone).
+- Own checks and views: `make checks` passed (17 of 17 checks, the
+  endpoint check in both modes among them) and `make views-frozen` wrote
+  the views, both at commit bbd86cb.
+
+Closed in release 1.0 of the RTL before the repairs (`runs/route_base7.rst`,
+`runs/eco_kit_skew7.rst`):
+
+- The whole runs `skew7` on that RTL's `base_skew` and `kite_dma_eco` on
+  `eco_setup` gave SIGNOFF PASS, the second with the frozen group, and
+  both passed their release runs at commit 39c365a.
 - The kit update: banned list and raised RC made by query from the
   installed kit (`eco/kit_update.py`, its own test in CI), the ECO on the
   frozen block with a database after each step, its acceptance (3 of 3),
   its setup closed by 16 swaps with no cell moved, and its sign-off with
   the generated extraction rules (SIGNOFF PASS, setup +3.0 ps, hold +10.0
-  ps at FF).
-- Hand-off views: `make views` wrote both blocks' views (2026-12-24, 42
-  minutes with every stage and ECO kept, the ECO acceptance passing again
-  on the way); they are build results and not committed.
+  ps at FF), the full route of the ECO taking 141 minutes.
 - Fault tests (`runs/check_faults.rst`): the wire checks of `eco_skew.tcl`
   and `eco_setup.tcl` and the three acceptance items each failed on a bad
   input, and `eco_setup.tcl` stopped on a block that still held banned
@@ -280,26 +293,28 @@ Closed:
 
 Open:
 
-- Release 1.0 (the frozen block and its kit-update ECO) is not yet built
-  again from the repaired RTL (current state). Whether its closing ECOs
-  are still needed on the new layout is not known yet; `eco_slew.tcl`
-  stops with an error when it finds nothing to repair.
-- `check-endpoints` has run on the placed clock-gated block and, in both
-  modes, on the routed clock-gated blocks `lp_swap`, `lp_skew_patch` and `lp_resize` of
-  the repaired RTL (`make -f flow/lp.mk checks-lp`); it has not yet run on a
-  routed frozen block of the repaired RTL.
+- Release 1.0's kit-update ECO block is not yet built again from the
+  frozen block of the repaired RTL (current state); `eco_setup` is of the
+  RTL before the repairs and carries its four faults. No release run
+  (`--release`) has been made on the new frozen block.
 - `make signoff` has not been run as one command from a clean checkout
-  (about 8 hours for the frozen chain, 3.5 for the kit-update ECO and 3.5
+  (about 5 hours for the frozen chain, 3.5 for the kit-update ECO and 3
   for the two `signoff` runs, more than a session on this machine). Each of
   its steps was run on this machine with the results of the steps before it
   kept in `build/`, with the commands that this README and `runs/` name;
-  the two `signoff` runs of release 1.0 were made with `--record`, while
+  the `signoff` runs of release 1.0 were made with `--record`, while
   `make signoff` runs them without it, so that they compare their figures
   with `runs/signoff.csv`.
-- `eco_vt.tcl` leaves the nets of its swapped cells without wires (68 nets in
-  `base_vt`); the slew ECO's route mends that in this flow, but the script
-  itself has no wire check, unlike `eco_skew.tcl` and `eco_setup.tcl`.
-  Changing it would rebuild the frozen chain.
+- The integration notes were brought to the frozen block of the repaired
+  RTL in their introduction, clock table, drop paragraph and known limits
+  only; their other figures (the SRAM power table among them, which names
+  run skew7) were not read again against it.
+- `eco_vt.tcl` and `eco_slew.tcl` (`make eco-vt`, `make eco-slew`) closed
+  the frozen block of the RTL before the repairs, at commit b57279d; the
+  frozen block of the repaired RTL needs neither, and they are outside
+  the chain of `make signoff`. `eco_vt.tcl` leaves the nets of its
+  swapped cells without wires (68 nets in that `base_vt`) and has no wire
+  check; `eco-swap` replaced it in the chain.
 - The kit-update ECO's repairs had no setup margin and extracted parasitics
   only on unchanged nets; the full route then cost 15.8 ps, and the block
   needed the setup swaps after routing. The ECO block's setup margin is
@@ -352,10 +367,13 @@ Open in release 1.1:
   route on the RTL before the repairs that was not routed
   (`runs/lp_build2.rst`, section 5); ordering chains by clock arrival and
   clocking the input-port registers early were not tried.
-- The split of release 1.0's power by group and by unit was not measured:
-  that needs the release 1.0 chain rebuilt. The plan compares with the
-  split of the first whole run on place-base4 (block specification,
-  sections 14 and 14.5).
+- The split of power by unit against release 1.0 was not measured. By
+  group, the whole run `base19` on release 1.0's frozen block of the
+  repaired RTL gave 176.5 mW: clock 30.6, sequential 37.7, combinational
+  23.4 and macros 84.9 mW, against 19.9, 18.5, 20.8 and 84.9 mW for
+  `lp_resize` above (`signoff`'s power figures of the two whole runs). The
+  plan compares with the split of the first whole run on place-base4
+  (block specification, sections 14 and 14.5).
 - The detailed router needs about 47 GB resident and swap beside it
   (46.7 GB in this build's route at 8 threads), and cannot share the
   machine with a whole `signoff` run.
@@ -372,7 +390,8 @@ Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7
 platform, and the `signoff` command, which is the project's sign-off.
 `rumur` (Debian package) is needed only for `make model`. Detailed routing
 needs about 80 GB of memory and swap: the router of run place-base7 peaked at
-47.8 GB resident with up to 27 GB in swap, and the slew ECO's route at 47.7
+47.8 GB resident with up to 27 GB in swap, that of build 9 at 48.9 GB with
+up to 24 GB, and the slew ECO's route at 47.7
 GB with about 30 GB in swap. On a machine of 47 GB, add swap on a file
 outside the repository (`fallocate`, `mkswap`, `swapon`);
 `flow/scripts/check_memory.sh` stops the route stage before the router starts
@@ -384,9 +403,9 @@ when memory and swap are short.
 | `make bench` | the top-level testbench, every run |
 | `make model` | both Murphi models and the negative check (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, in `build/flow`; each stage reruns only when the content of its inputs changed |
-| `make eco-vt` | the closing setup ECO on the routed block by threshold-voltage swaps alone, variant `base_vt` |
-| `make eco-slew` | the closing slew ECO on `base_vt`: buffers, legalization of the new cells and a route of their nets and neighbours, variant `base_slew` |
-| `make eco-skew` | the closing clock skew ECO on `base_slew` by threshold-voltage swaps of leaf buffers, variant `base_skew`, the frozen block |
+| `make eco-swap` | the closing setup and hold ECO on the routed block by threshold-voltage swaps made by odb, every wire kept, variant `base_swap` |
+| `make eco-skew` | the closing clock skew ECO on `base_swap` by threshold-voltage swaps of leaf and branch buffers, each kept with 12 ps of setup, every wire kept, variant `base_skew`, the frozen block |
+| `make eco-vt`, `make eco-slew` | the closing setup and slew ECOs of the frozen block of the RTL before the repairs (variants `base_vt` and `base_slew`, run at commit b57279d); not part of `make signoff` |
 | `make eco-hold` | the closing ECO with buffers, repairs and a second full detailed route, variant `base_hold`; not part of `make signoff` |
 | `make eco-kit` | the kit-update ECO on the frozen block (`eco/eco.mk`: variant `eco`, then the setup swaps, variant `eco_setup`) and its acceptance |
 | `make checks-eco` | the layout checks (scan shift, layout targets, floorplan) on the ECO block, into `build/checks_eco` |
