@@ -408,10 +408,11 @@ SKEW_RESULTS     = $(KITE_WORK)/results/asap7/kite_dma/$(SKEW_VARIANT)
 SKEW_STAMP       = $(SKEW_RESULTS)/eco_skew.stamp
 KITE_SKEW_MARGIN ?= 1.5
 KITE_SKEW_SETUP  ?= 12
+KITE_SKEW_RULE   ?= leaf
 SKEW_INPUTS_HASH = { cat $(SKEW_BASE_DIR)/6_1_fill.odb $(SKEW_BASE_DIR)/6_1_fill.sdc; \
                    $(SPEF_CONTENT) $(SKEW_BASE_DIR)/6_final.spef; \
                    cat $(KITE_ROOT)/flow/scripts/eco_skew.tcl $(KITE_ROOT)/flow/scripts/skew_balance.tcl; } \
-                   | sha1sum | cut -c1-40; echo skew=$(KITE_SKEW_MARGIN) setup=$(KITE_SKEW_SETUP)
+                   | sha1sum | cut -c1-40; echo skew=$(KITE_SKEW_MARGIN) setup=$(KITE_SKEW_SETUP) rule=$(KITE_SKEW_RULE)
 
 .PHONY: eco-skew
 eco-skew: eco-swap
@@ -425,7 +426,8 @@ eco-skew: eco-swap
 	cp $(SKEW_BASE_DIR)/6_1_fill.sdc $(SKEW_RESULTS)/5_route.sdc && \
 	$(ORFS) FLOW_VARIANT=$(SKEW_VARIANT) run RUN_SCRIPT=$(KITE_ROOT)/flow/scripts/eco_skew.tcl \
 	    RUN_LOG_NAME_STEM=5_7_eco_skew KITE_BASE_RESULTS=$(SKEW_BASE_DIR) \
-	    KITE_SKEW_MARGIN=$(KITE_SKEW_MARGIN) KITE_SKEW_SETUP_FLOOR=$(KITE_SKEW_SETUP) && \
+	    KITE_SKEW_MARGIN=$(KITE_SKEW_MARGIN) KITE_SKEW_SETUP_FLOOR=$(KITE_SKEW_SETUP) \
+	    KITE_SKEW_RULE=$(KITE_SKEW_RULE) && \
 	[ -f $(SKEW_RESULTS)/6_1_fill.odb ] && \
 	$(ORFS) FLOW_VARIANT=$(SKEW_VARIANT) do-6_final.sdc do-6_report do-gds && \
 	$(MAKE) -f $(THIS_MAKE) final-report final-images FLOW_VARIANT=$(SKEW_VARIANT) && \

@@ -132,7 +132,7 @@ eco-swap-lp: kit
 	$(LP_MAKE) eco-swap
 
 eco-skew-lp: eco-swap-lp
-	$(LP_MAKE) eco-skew SKEW_VARIANT=lp_skew KITE_SKEW_SETUP=12
+	$(LP_MAKE) eco-skew SKEW_VARIANT=lp_skew KITE_SKEW_SETUP=12 KITE_SKEW_RULE=spread
 
 eco-patch-lp: eco-skew-lp
 	$(LP_MAKE) eco-patch PATCH_BASE=lp_skew

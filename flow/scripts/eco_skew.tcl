@@ -131,12 +131,24 @@ proc kite_leaf_latency {clock_name net_name side} {
   return [lindex [dict get $leaves $net_name] [expr {$side > 0 ? 2 : 1}]]
 }
 
+# KITE_SKEW_RULE "leaf" (the default) keeps the rule above; "spread" keeps
+# a swap of the leaf buffer alone only when the spread narrows by more than
+# 0.05 ps, within 40 trials, the rule that closed release 1.1 (lp_skew).
+set rule leaf
+if {[info exists ::env(KITE_SKEW_RULE)] && $::env(KITE_SKEW_RULE) ne ""} {
+  set rule $::env(KITE_SKEW_RULE)
+}
+if {$rule ni {leaf spread}} {
+  error "eco_skew: KITE_SKEW_RULE must be leaf or spread, not $rule"
+}
+set trials [expr {$rule eq "leaf" ? 80 : 40}]
+
 set swaps 0
 foreach {clock_name limit} {link_clk 50 dma_clk 55} {
   # The limit holds the midway arrivals; the late ones carry the 1.05 derate
   set target [expr {($limit - $margin) * 1.05}]
   set tried [dict create]
-  for {set trial 0} {$trial < 80} {incr trial} {
+  for {set trial 0} {$trial < $trials} {incr trial} {
     set spread [kite_late_spread $clock_name]
     if {$spread <= $target} {
       break
@@ -167,7 +179,7 @@ foreach {clock_name limit} {link_clk 50 dma_clk 55} {
       # The leaf buffer, then the buffer that drives it
       set candidates [list $leaf_driver]
       set input [kite_clock_input $leaf_driver]
-      if {$input ne ""} {
+      if {$rule eq "leaf" && $input ne ""} {
         set branch [kite_net_driver [$input getNet]]
         if {$branch ne "" && ![[$branch getMaster] isBlock]} {
           lappend candidates $branch
@@ -191,7 +203,11 @@ foreach {clock_name limit} {link_clk 50 dma_clk 55} {
         set moved [expr {$after_leaf eq "" ? 0 : $step * ($before_leaf - $after_leaf)}]
         set setup [kite_worst_slack max]
         set hold  [kite_worst_slack min]
-        if {($new_spread < $spread - 0.05 || ($new_spread <= $spread && $moved >= 0.3)) &&
+        set narrows [expr {$new_spread < $spread - 0.05}]
+        if {$rule eq "leaf" && $new_spread <= $spread && $moved >= 0.3} {
+          set narrows 1
+        }
+        if {$narrows &&
             $setup >= $setup_floor && $hold >= 0} {
           incr swaps
           set kept 1
