@@ -398,6 +398,15 @@ The second run (``5_7_eco_skew.log``, names shortened):
    eco_skew: 171783 nets with wires before the swaps, 0 without after
    eco_skew: 10 clock buffers swapped to another threshold voltage, no cell moved
 
+The new rule is ``KITE_SKEW_RULE=leaf``, the default of ``flow/flow.mk``;
+release 1.1's ``eco-skew-lp`` passes ``KITE_SKEW_RULE=spread``, the rule
+above that closed ``lp_skew``. At commit da5037c, which adds that choice,
+both stages ran again (``make -f flow/flow.mk eco-skew FLOW_VARIANT=base``
+and ``make -f flow/lp.mk eco-skew-lp``, 4 threads) and wrote
+``6_1_fill.odb`` databases with the same SHA-1 as before (10 and 13 swaps),
+so ``base_skew``, which sign-off judged, and the stamps of ``lp_skew_patch``
+and ``lp_resize`` stand.
+
 link_clk's late spread was 38.3 ps against its target of 50.9 ps. Setup
 stayed +15.0 ps and hold went from +4.8 to +5.5 ps in the session; the
 project's final report on ``base_skew`` gives the same, 31,050 um2 and 54%
