@@ -36,7 +36,8 @@ routes every signal net again (about 2.5 hours with the machine's memory to
 itself), which did not fit in the session that signed off the frozen block.
 The ECO block and every figure of its column below are still those of the
 RTL before the repairs, and it carries the four faults. `tb/pending` holds
-one row, `*`, which is locked.
+two locked rows: `*`, and `checks-eco`, which states that the kit-update
+ECO block of the repaired RTL is not built yet.
 
 ## Release 1.0
 
@@ -179,8 +180,10 @@ goals (7 of 7). `make checks-eco` passed on it at commit 39c365a. The
 frozen block of the repaired RTL holds 15,125 banned inverters (14,772
 INVx1 R, 280 SL, 73 L) and no SLVT flop, for the next ECO to replace.
 
-Release 1.0 has no pending row: no check failed on the frozen block of
-the repaired RTL or on the ECO block of the RTL before the repairs.
+Release 1.0 has one pending row, `checks-eco`: the kit-update ECO block of
+the repaired RTL is not built yet, so its acceptance, own checks and whole
+run have not run. No check failed on the frozen block of the repaired RTL
+or on the ECO block of the RTL before the repairs.
 
 ## Targets and results
 
