@@ -161,13 +161,13 @@ workload run's instance table gives.
 The SRAM power figures are listed below. The specification's figures are
 estimates for analysis; the workload figures are the sign-off's power
 analysis at TT with the workload run's activity (instance table of the whole
-sign-off run on the frozen block of the RTL before the repairs, run skew7: internal, switching and leakage
-power per macro), and the Liberty figures the clock-pin energy of the kit's
+sign-off run base19 on ``base_skew``: internal, switching and leakage power
+per macro), and the Liberty figures the clock-pin energy of the kit's
 typical-only models at 900 MHz, so both are estimates too. The models give
 each macro a fixed energy per clock edge, so the workload figure follows the
 clock, not the traffic: internal power is 2.42 mW for each single-port
 macro and 4.84 mW for each register file whatever the activity, leakage
-0.129 mW each, and switching on the macro pins 2 to 83 uW.
+0.129 mW each, and switching on the macro pins 1 to 58 uW.
 
 .. table:: SRAM power figures
 
@@ -176,7 +176,7 @@ macro and 4.84 mW for each register file whatever the activity, leakage
    ====================  =====  ===================  ==================  ===================
    fakeram7_64x256       1      4 mW                 2.55 mW             about 2.3 mW
    fakeram_256x64        4      3 mW each            2.55 mW each        about 2.3 mW each
-   fakeregfile_128x64    8      2 mW each            5.00 to 5.05 mW     about 4.7 mW each
+   fakeregfile_128x64    8      2 mW each            4.99 to 5.03 mW     about 4.7 mW each
    ====================  =====  ===================  ==================  ===================
 
 6. Scan
@@ -234,52 +234,56 @@ register clock pin.
 8. Release 1.1: the clock-gated block
 =====================================
 
-Release 1.1 hands off a third database, variant ``lp_eco_gate``: the same
-RTL, outline, pins, pin order, modes and port budgets as release 1.0,
-built from synthesis on the updated kit with clock gates on the register
-banks (block specification, section 14) in the variant ``lp``, then closed
-by one ECO round on the routed database (variant ``lp_eco``: 9 buffers, 6
-threshold-voltage swaps, every signal net routed again) and by a clock
-gate ECO on that (three gates one size up, every signal net routed again;
-``runs/lp_eco1.rst``, section 8). Its views are in
-``build/views/lp_eco_gate`` (``make views-lp``), written as in section 1,
-one OpenROAD run a corner. What changes for the chip is listed below;
-everything not listed is as in sections 1 to 7.
+Release 1.1 hands off a third database, variant ``lp_resize``: the same
+RTL (the repaired RTL), outline, pins, pin order, modes and port budgets
+as release 1.0, built from synthesis on the updated kit with clock gates
+on the register banks (block specification, section 14) in the variant
+``lp``, routed once with 0 violations, and then closed on the routed
+database by four stages that keep every wire: 8 threshold-voltage swaps
+for setup and hold (``lp_swap``), 13 clock leaf buffers swapped for
+``dma_clk`` skew (``lp_skew``), one M3 patch for a corner-to-corner marker
+of the sign-off deck (``lp_skew_patch``) and one clock gate one size up in
+place for the clock slew (``lp_resize``; runs/rtl_repairs2.rst, sections 1
+to 8). Its views are in ``build/views/lp_resize`` (``make views-lp``),
+written as in section 1, one OpenROAD run a corner. What changes for the
+chip is listed below; everything not listed is as in sections 1 to 7, and
+the figures are those of the whole sign-off run on ``lp_resize`` at commit
+10aaef6 and of its own checks (``make -f flow/lp.mk checks-lp``).
 
 - Clock gates. 530 enable groups of 8 flops or more are gated by the kit's
-  integrated clock-gating cell, cloned into 3,328 gates, each placed among
-  the at most 12 flops that it clocks: 3,325 ICGx3_ASAP7_75t_L and 3
-  ICGx4_ASAP7_75t_L, whose leaves had the slowest clock slew. The gates sit inside
-  the block's tree; the chip sees only the clock ports, and the insertion
-  delay and skew of section 2 apply to gated and free registers alike.
-  No gate is on a synchronizer, a reset stage, a pass-through stage or a
-  macro clock pin.
+  integrated clock-gating cell, cloned into 3,163 gates (the tree stage's
+  log: 530 gates and 2,633 clones, each driving at most 12 flops within
+  20 um): 3,162 ICGx3_ASAP7_75t_L and one ICGx4_ASAP7_75t_L, whose leaf had
+  the slowest clock slew. The own check counts 20,472 register clock pins
+  behind them. The gates sit inside the block's tree; the chip sees only
+  the clock ports. The own check reads ``dma_clk`` skew 49.5 ps and
+  ``link_clk`` 43.1 ps, and insertion 423.5, 385.4 and 88.1 ps on
+  ``dma_clk``, ``link_clk`` and ``apb_clk``, so the chip balances its clock
+  to these figures for this block rather than to those of section 2.
 - Test control. Every gate's test enable (SE) is driven by ``scan_en``, so
   in shift mode every gate passes the clock and all 19 chains shift as in
-  release 1.0. In capture (``scan_en`` at 0) the gates follow their
-  functional enables. ``scan_en`` now also reaches the 3,328 gates, through
-  its port buffer and the repair buffers of the flow; its budget in shift
-  mode is unchanged.
-- Kit update. No banned cell is used at any stage, and the block is timed
-  and extracted with the raised M2 to M5 capacitance; the chip needs no
-  kit-update ECO for this block. The view SPEF and the Liberty views of
-  ``lp_eco_gate`` are extracted with the generated rules of the kit update; the
-  final report and views of the first build (``lp``) had read the stock
-  rules, about 10% less capacitance on M2 to M5, and should not be used.
-- Power and drop. In ``signoff``'s workload run the block draws 144.3 mW
-  with the 32 mW of SRAM analysis figures (whole run of ``lp_eco_gate``:
-  clock 20.3 mW, sequential 18.4, combinational 20.7, macros 84.9,
-  leakage 2.0 within these), against 179.3 mW of the release 1.0 ECO block
-  (the sequential group 37.2 to 18.4 mW; block specification, section
-  14.5). With the bump plan of section 5, the static drop is 1.59% (11.1
-  mV) on VSS and 1.30% on VDD, against
-  1.61% of release 1.0's ECO block, within the block's 2% share of the 3%
-  limit.
-- Timing margins. Inside the block, hold is +4.7 ps at FF in ``signoff``
-  (release 1.0's ECO block: +10.0 ps) and setup +29.2 ps at SS (+3.0 ps);
-  clock slew is at most 51.3 ps at TT.
-  A top that times the block flat, rather than through its views, has
-  less hold room inside the block than with release 1.0.
+  release 1.0 (the own scan check shifts all 19 through the gates). In
+  capture (``scan_en`` at 0) the gates follow their functional enables.
+  ``scan_en`` reaches the 3,163 gates through its port buffer and the
+  repair buffers of the flow; its budget in shift mode is unchanged. The
+  shift constraints hold the flops' SE pins and not ``scan_en`` (section
+  6), so that the gated flops are clocked in OpenSTA.
+- Kit update. No banned cell is used at any stage, and the block is placed
+  and timed with the raised M2 to M5 capacitance and extracted with the
+  generated rules of the kit update; the chip needs no kit-update ECO for
+  this block.
+- Power and drop. In ``signoff``'s workload run the block draws 144.1 mW
+  with the 32 mW of SRAM analysis figures (clock 19.9 mW, sequential
+  18.5, combinational 20.8, macros 84.9, leakage 2.0 within these),
+  against 176.5 mW of release 1.0's frozen block (run base19, sequential
+  37.7 mW; block specification, section 14.5). With the bump plan of
+  section 5, the static drop is 1.68% (11.8 mV) on VSS and 1.45% on VDD,
+  within the block's 2% share of the 3% limit.
+- Timing margins. Inside the block, hold is +3.8 ps at FF in ``signoff``
+  and setup +20.8 ps at SS (release 1.0's frozen block: +5.5 and +15.0
+  ps); clock slew is at most 53.7 ps at TT. A top that times the block
+  flat, rather than through its views, has less hold room inside the
+  block than with release 1.0.
 - Grid. The M7 straps stand 4.8 um apart on each rail instead of 2.4 um;
   the M8 and M9 straps, the block's power pins and the bump plan of
   section 5 are unchanged.
