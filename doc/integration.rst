@@ -11,13 +11,11 @@ per chip, on a die of 342.18 x 172.26 um. Port behaviour is given in the
 interface specification and the design in the block specification. Two
 databases are handed off: the frozen block (variant ``base_skew``, build 9
 of the repaired RTL after its threshold-voltage swap and clock skew ECOs,
-runs/rtl_repairs2.rst) and the kit-update ECO block (variant ``eco_setup``,
-runs/eco_kit_skew7.rst), which uses no banned cell and is timed with the
-raised M2 to M5 capacitance of the kit update. The ECO block handed off is
-still the ECO of the frozen block of the RTL before the repairs (run
-place-base7), and it carries the four faults that the repairs mend; the ECO
-of the new frozen block has not run yet. The chip takes the ECO block once
-it adopts the kit update. Both have the same outline, pins and pin order.
+runs/rtl_repairs2.rst, sections 10 and 11) and the kit-update ECO block
+(variant ``eco_setup``, the ECO of that frozen block, runs/rtl_repairs2.rst,
+section 12), which uses no banned cell and is timed with the raised M2 to
+M5 capacitance of the kit update. The chip takes the ECO block once it
+adopts the kit update. Both have the same outline, pins and pin order.
 The figures below are the frozen block's unless a row names the ECO block
 or another run; section 7 lists the known limits.
 
@@ -70,14 +68,14 @@ registers later.
    ==========  ==============================  ===========  ===========  ===============  ==========
    Clock       Pin (edge, layer, offset)       Insertion    Skew         Insertion, ECO   Skew, ECO
    ==========  ==============================  ===========  ===========  ===============  ==========
-   dma_clk     south, M5, x = 174.56 um        414.4 ps     52.5 ps      414.2 ps         53.7 ps
-   link_clk    west, M4, y = 86.97 um          380.0 ps     35.3 ps      420.6 ps         47.3 ps
-   apb_clk     south, M5, x = 174.78 um        88.0 ps      3.5 ps       89.1 ps          3.6 ps
+   dma_clk     south, M5, x = 174.56 um        414.4 ps     52.5 ps      422.3 ps         53.1 ps
+   link_clk    west, M4, y = 86.97 um          380.0 ps     35.3 ps      388.6 ps         37.0 ps
+   apb_clk     south, M5, x = 174.78 um        88.0 ps      3.5 ps       89.1 ps          3.8 ps
    ==========  ==============================  ===========  ===========  ===============  ==========
 
-The ECO columns are the same check on ``eco_setup`` (of the RTL before the
-repairs) with its extraction under the raised rules (``make checks-eco``): its route routed every net
-again, the clock nets too, and the raised capacitance slows the clock wires
+The ECO columns are the same check on ``eco_setup`` with its extraction
+under the raised rules (``make checks-eco`` at commit 91f530f): its route
+routed every net again, the clock nets too, and the raised capacitance slows the clock wires
 on M2 to M5. A chip that moves to the ECO block balances its clock to the
 ECO's insertion delay.
 
@@ -146,10 +144,9 @@ the block and the drop of the chip above it add. The block takes 2% (14 mV at
 0.7 V) and leaves 1% to the bumps, the package and the chip grid. The whole
 sign-off run on ``base_skew`` (run base19) read 1.23% (8.6 mV) on VDD and
 1.37% (9.6 mV) on VSS with these sources, at 176.5 mW in the workload run.
-The whole sign-off run on the ECO block ``eco_setup`` (run kite_dma_eco)
-read 1.26% (8.84 mV) on VDD and 1.61% (11.3 mV) on VSS at 179.3 mW; its
-macro power was 85.0 mW against 84.9 mW in base19 and in skew7 (the frozen
-block of the RTL before the repairs), so the table below holds for both
+The whole sign-off run on the ECO block ``eco_setup`` (run eco20) read
+1.26% (8.8 mV) on VDD and 1.38% (9.7 mV) on VSS at 178.1 mW; its macro power was
+84.9 mW against 84.9 mW in base19, so the table below holds for both
 blocks to within 0.1 mW in all. Both macro figures, and so both
 totals, hold twice over the macros' power: ``signoff`` adds the
 specification's analysis figures (``power.macro_mw`` of the sign-off
@@ -219,11 +216,12 @@ register clock pin.
 - The SRAM views are typical only, so every figure that touches a macro is
   an estimate.
 - The ECO block (``eco_setup``) was routed again as a whole, so its wires
-  differ from the frozen block's everywhere, though 97.0% of its cells
-  other than fill, decap and taps keep their places (92.9% with them). Its setup margin at SS is +3.0 ps and its ``dma_clk`` skew
-  53.7 ps against 55 ps in the project's final report and own check, with
-  the raised capacitance; its hold at FF is +7.2 ps there, and +10.0 ps in
-  the whole sign-off run kite_dma_eco (setup +3.0 ps). Flat timing at
+  differ from the frozen block's everywhere, though 97.1% of its cells
+  other than fill, decap and taps keep their places (92.8% with them). Its
+  setup margin at SS is +3.4 ps and its ``dma_clk`` skew 53.1 ps against
+  55 ps in the project's final report and own check, with the raised
+  capacitance; its hold is +9.4 ps there, and +7.3 ps at FF in the whole
+  sign-off run eco20 (setup +3.4 ps). Flat timing at
   the top can read hold inside a block a few picoseconds worse than the
   block alone, so a top that times the block flat should check the block's
   hold paths there.

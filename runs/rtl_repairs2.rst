@@ -464,3 +464,195 @@ mW). The kit-update ECO on this block, ``make eco-kit``, has not run yet.
 .. figure:: images/base9_congestion.png
 
    Its routing congestion.
+
+12. Kit-update ECO on the frozen block of the repaired RTL
+==========================================================
+
+``make -f eco/eco.mk eco eco-setup eco-acceptance NUM_CORES=8`` (the
+recipe of ``make eco-kit`` without its ``eco-skew`` prerequisite, whose
+stamps were unchanged) at commit 3c36589 read the frozen block
+``base_skew`` of section 10 and the kit files in ``build/kit`` (inputs
+unchanged, kept), and wrote the variants ``eco`` and ``eco_setup``, from
+13:50 to 16:52 (3 h 2 min). A CI run ran beside its first 11 minutes;
+from the detailed route on it ran alone on the machine:
+
+.. table:: Steps of the ECO, wall-clock
+
+   ==========================  =======  =================================================
+   Step                        Minutes  Log (variant eco unless named)
+   ==========================  =======  =================================================
+   Extraction, raised rules    4.5      5_5_kit_extract.log
+   Swap, repairs, legalize     6.6      5_5_kit_eco.log
+   Detailed route, fill        141.4    5_5_kit_route.log (132.7 in the router's passes)
+   Final report, GDS, images   11.2     6_report.log, 6_1_merge.log, 6_kite_*.log
+   Setup swaps                 3.1      eco_setup: 5_8_kit_setup.log
+   Final report, GDS, images   15.2     eco_setup: 6_report.log, 6_kite_*.log
+   ==========================  =======  =================================================
+
+The lines of ``5_5_kit_eco.log``, with the frozen block's extracted
+parasitics (raised rules) on unchanged nets and the raised layer RC on the
+others:
+
+.. code-block:: text
+
+   eco: start          slow setup WNS    -14.9 ps  TNS     -139.8 ps  hold WNS     14.8 ps
+   eco: start          fast setup WNS    181.6 ps  TNS        0.0 ps  hold WNS      5.4 ps
+   eco: swap INVx1_ASAP7_75t_R            -> INVx2_ASAP7_75t_R             14772
+   eco: swap INVx1_ASAP7_75t_L            -> INVx2_ASAP7_75t_L                73
+   eco: swap INVx1_ASAP7_75t_SL           -> INVx2_ASAP7_75t_SL              280
+   eco: 15125 cells swapped
+   eco: after the swap: 0 banned cells
+   eco: swapped        slow setup WNS    -12.0 ps  TNS      -90.6 ps  hold WNS     14.8 ps
+   eco: repaired       slow setup WNS      0.7 ps  TNS        0.0 ps  hold WNS     14.8 ps
+   eco: repaired       fast setup WNS    181.6 ps  TNS        0.0 ps  hold WNS      8.2 ps
+   eco: repaired       setup violators 0  hold violators 0  slew 0  capacitance 0
+   eco: 62 cells added, 15129 frozen cells with another master, 4931 frozen cells moved
+   eco: 15189 changed cells, 118132 nets to route (88649 beside them), 88668 wires destroyed
+
+The raised M2 to M5 capacitance costs the frozen block 29.9 ps of setup at
+SS (+15.0 ps in its own final report, -14.9 ps with the raised rules),
+against 35.9 ps for the frozen block of the RTL before the repairs. The 62
+added cells are hold buffers (``RSZ-0032 Inserted 62 hold buffers``, hold
+margin 8 ps at FF), and the repair resized 5 cells (2 up, 3 to another
+threshold voltage). ``eco_route.tcl`` then destroyed the remaining wires
+of 53,709 signal nets, so every signal net was routed from its global
+route. The router on 8 threads, with up to 23 GB of swap in use:
+
+.. table:: Detailed route passes of the ECO
+
+   ======  ===========  ==========
+   Pass    Violations   Minutes
+   ======  ===========  ==========
+   0       59,181       40.8
+   1       8,153        58.5
+   2       5,610        23.7
+   3       155          8.3
+   4       6            0.6
+   5       1            0.1
+   6       1            0.1
+   7       0            0.5
+   ======  ===========  ==========
+
+In all 2 h 12 min 43 s, peak 47.8 GB resident, 0 violations, 0 antenna
+violations (``check_antennas``). The project's final report of ``eco``
+with the raised rules:
+
+.. code-block:: text
+
+   clock      check      wns_ps       tns_ps  endpoints
+   dma_clk    setup       -28.3       -356.9      57526
+   dma_clk    hold          9.4          0.0      57478
+   link_clk   setup       134.7          0.0       2906
+   link_clk   hold         13.1          0.0       2902
+   apb_clk    setup       940.4          0.0        239
+   apb_clk    hold         15.5          0.0        202
+
+Routing every net again cost 29.0 ps of setup against the repairs' +0.7
+ps (15.8 ps on the RTL before the repairs); 38 endpoints missed.
+``eco/eco_setup.tcl`` (margin 3 ps, hold floor 2 ps) swapped 7 cells on
+the worst SS paths to the next faster flavour, with no cell moved and no
+wire lost:
+
+.. code-block:: text
+
+   eco_setup: u_xlate/u_plru/_7860_ OA22x2_ASAP7_75t_R -> ..._L, worst setup -28.3 -> -26.4 ps
+   eco_setup: u_xlate/place24352 BUFx2_ASAP7_75t_L -> ..._SL, worst setup -26.4 -> -9.2 ps
+   eco_setup: u_ring_engine/u_fetch/place28764 BUFx5_ASAP7_75t_L -> ..._SL, worst setup -9.2 -> -6.6 ps
+   eco_setup: u_ring_engine/u_record/place24523 BUFx3_ASAP7_75t_L -> ..._SL, worst setup -6.6 -> -5.1 ps
+   eco_setup: u_xlate/u_plru/place24351 BUFx3_ASAP7_75t_L -> ..._SL, worst setup -5.1 -> 0.9 ps
+   eco_setup: u_rx_mover/u_align/place24774 BUFx5_ASAP7_75t_L -> ..._SL, worst setup 0.9 -> 1.3 ps
+   eco_setup: u_ring_engine/u_record/place28720 BUFx3_ASAP7_75t_L -> ..._SL, worst setup 1.3 -> 3.4 ps
+   eco_setup: 171845 nets with wires before the swaps, 0 without after
+   eco_setup: 7 cells swapped to a faster threshold voltage, no cell moved
+
+(library names shortened). The final report of ``eco_setup`` reads setup
++3.4 ps and hold +9.4 ps on dma_clk, +134.7 and +13.1 ps on link_clk,
++940.4 and +15.5 ps on apb_clk, 31,275 um2 of cells at 54% utilization
+(the frozen block: 31,050 um2), and a static drop of 1.40% in its own
+analysis. ``eco/acceptance.py`` on ``eco_setup``:
+
+.. code-block:: text
+
+   PASS (a) banned cells: 0 remain in the ECO layout (15125 in the frozen one)
+   PASS (b) fixed cells: 13 macros and 1152 tunnel flops, 0 moved, turned or missing
+   PASS (c) kept location without fill, decap and taps: 163866 of 168797 (97.079%, at least 95%)
+          with fill, decap and taps, for information: 366253 of 394851 (92.757%)
+   acceptance: PASS, 3 of 3 checks pass
+
+.. figure:: images/eco9_layout.png
+
+   Routed layout of the kit-update ECO block of the repaired RTL
+   (``eco_setup/6_final.odb``), reduced to 1,400 pixels wide with
+   ImageMagick from the project's final image.
+
+.. figure:: images/eco9_congestion.png
+
+   Its routing congestion.
+
+13. Own checks and whole sign-off run on eco_setup
+==================================================
+
+Beside the run below, ``make views-eco``'s recipe (``make -f flow/flow.mk
+views VIEW_VARIANT=eco_setup NUM_CORES=4``, one OpenROAD run a corner)
+wrote the views of ``eco_setup`` to ``build/views/eco_setup`` in 16
+minutes, and the recipe of ``make checks-eco`` (the layout checks of
+``checks/layout.mk`` on ``eco_setup``) passed, both at commit 91f530f.
+From ``build/checks_eco/summary.txt``:
+
+.. code-block:: text
+
+   CHECK scan_chain_order PASS 19 chains hold the stitched flops in the stitched order
+   CHECK scan_shift PASS 19 chains shift 1802 bits intact
+   CHECK utilization PASS 54.1% of the core, limit 70%
+   CHECK slvt_share PASS 24810 of 170011 instances, limit 35%
+   CHECK skew_dma_clk PASS 53.1 ps over 27802 registers at SS, SPEF, limit 55 ps
+   CHECK insertion_dma_clk PASS 422.3 ps at SS, SPEF, limit 480 ps
+   CHECK skew_link_clk PASS 37.0 ps over 1174 registers at SS, SPEF, limit 50 ps
+   CHECK insertion_link_clk PASS 388.6 ps at SS, SPEF, limit 480 ps
+   check_floorplan: pass (0 failures)
+   CHECK endpoints_func PASS 0 unconstrained endpoints (0 scan enable pins), 0 of 29076 register clock pins unclocked (0 by check_setup), kite_dma_func.sdc
+   CHECK endpoints_shift PASS 0 unconstrained endpoints (0 scan enable pins), 0 of 29076 register clock pins unclocked (0 by check_setup), kite_dma_shift.sdc
+
+The whole run, ``signoff run signoff/kite_dma_eco.toml -j 8 --record
+--out build/signoff/eco20`` at commit 91f530f (5,240 s, the routing group
+last), gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 523 s
+   PASS  slack        45 of 45 items passed, 1910 s
+   PASS  clocks       22 of 22 items passed, 4045 s
+   PASS  ir           2 of 2 items passed, 4133 s
+   PASS  routing      6 of 6 items passed, 5184 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS kite_dma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. table:: ECO block of the repaired RTL, whole run eco20 at 91f530f
+
+   ===============================  ===================================
+   Figure                           Value
+   ===============================  ===================================
+   Setup, func, SS / TT / FF        +3.4 / +138.2 / +191.4 ps
+   Hold, func, SS / TT / FF         +16.9 / +13.6 / +7.3 ps
+   Setup, shift, SS                 +4,665.9 ps
+   Static drop, worst rail          1.38% (9.66 mV, VSS); VDD 1.26% (8.81 mV)
+   Power, workload run at TT        178.1 mW (clock 31.0, sequential 37.9,
+                                    combinational 24.3, macros 84.9)
+   Clock slew, skew, port skew      45.5 ps, 53.1 ps, 31.6 ps
+   Utilization                      54.1%
+   Wire length                      1,461,046 um, 1,974,773 vias
+   Wire capacitance                 286.5 pF
+   Router violations, DRC           0, 0
+   Cells resized / added / moved    15,136 / 62 / 4,931
+   Nets routed again                94,408
+   ===============================  ===================================
+
+``signoff``'s resized count (15,136) is its own comparison with the frozen
+database, and equals the ECO step's 15,129 frozen cells with another
+master (15,125 kit swaps and the repair step's resizes of frozen cells)
+and the 7 setup swaps. Its 18 figures replaced the
+``kite_dma_eco`` rows of ``runs/signoff.csv``, which held those of run
+``kite_dma_eco`` on the ECO block of the RTL before the repairs (setup
++3.0 ps, hold +10.0 ps, 179.3 mW). Against the frozen block's run base19:
+setup 15.0 to 3.4 ps, hold at FF 5.5 to 7.3 ps, worst drop 1.37% to 1.38%,
+power 176.5 to 178.1 mW, clock slew 42.3 to 45.5 ps.

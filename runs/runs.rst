@@ -75,6 +75,8 @@ violation count after its last pass.
    base (build 9)    repaired RTL          routed      -11.6      -22.2     +2.9    0         0    31,050      rtl_repairs2.rst
    base_swap         setup, hold swaps     routed      +15.0      0         +4.8    0         0    31,050      rtl_repairs2.rst
    base_skew         clock leaf swaps      routed      +15.0      0         +5.5    0         0    31,050      rtl_repairs2.rst
+   eco (build 9)     kit update on skew    routed      -28.3      -356.9    +9.4    0         0    31,275      rtl_repairs2.rst
+   eco_setup         setup swaps           routed      +3.4       0         +9.4    0         0    31,275      rtl_repairs2.rst
    closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
    route-trial       as place-base3        CTS         -47.7      -3404     +11.5                              route_trial.rst
    route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst
@@ -85,10 +87,10 @@ Sign-off runs of release 1.0
 ============================
 
 Whole ``signoff`` runs with ``--record`` of release 1.0. Release 1.0 now
-hands off the frozen block of the repaired RTL (``base19``) and the
-kit-update ECO block of the RTL before the repairs (``kite_dma_eco``);
-runs/signoff.csv holds their figures. ``skew7`` judged the frozen block
-of the RTL before the repairs, whose figures ``base19`` replaced.
+hands off the frozen block (``base19``) and the kit-update ECO block
+(``eco20``), both of the repaired RTL; runs/signoff.csv holds their
+figures. ``skew7`` and ``kite_dma_eco`` judged the two blocks of the RTL
+before the repairs, whose figures ``base19`` and ``eco20`` replaced.
 
 .. table:: Release sign-off runs
 
@@ -98,6 +100,7 @@ of the RTL before the repairs, whose figures ``base19`` replaced.
    skew7           base_skew     b57279d   SIGNOFF PASS    +17.4   +9.0    1.58%     177.7 mW  route_base7.rst
    kite_dma_eco    eco_setup     21476d9   SIGNOFF PASS    +3.0    +10.0   1.61%     179.3 mW  eco_kit_skew7.rst
    base19          base_skew     bbd86cb   SIGNOFF PASS    +15.0   +5.5    1.37%     176.5 mW  rtl_repairs2.rst
+   eco20           eco_setup     91f530f   SIGNOFF PASS    +3.4    +7.3    1.38%     178.1 mW  rtl_repairs2.rst
    ==============  ============  ========  ==============  ======  ======  ========  ========  ===================
 
 Setup and hold here are ``signoff``'s worst figures over its corners in ps

@@ -22,19 +22,19 @@ kite_dma_eco,bench_lookups_per_cycle,1
 kite_dma_eco,bench_rx_gbps,230.4
 kite_dma_eco,bench_tunnel_latency_cycles,2
 kite_dma_eco,bench_tx_gbps,230
-kite_dma_eco,cell_area_um2,24495
+kite_dma_eco,cell_area_um2,24439.9
 kite_dma_eco,core_area_um2,57831.3
 kite_dma_eco,die_area_um2,58943.9
 kite_dma_eco,excepted_endpoints,4126
 kite_dma_eco,exceptions,12
-kite_dma_eco,hold_slack_ns,0.009961
+kite_dma_eco,hold_slack_ns,0.007291
 kite_dma_eco,max_delays_ns,12.111
 kite_dma_eco,period_ns,1.111
-kite_dma_eco,power_mw,179.273
-kite_dma_eco,setup_slack_ns,0.003014
-kite_dma_eco,synth_cells,160698
+kite_dma_eco,power_mw,178.06
+kite_dma_eco,setup_slack_ns,0.003356
+kite_dma_eco,synth_cells,160999
 kite_dma_eco,timed_endpoints,121184
-kite_dma_eco,wire_length_um,1.41972e+06
+kite_dma_eco,wire_length_um,1.46105e+06
 kite_dma_lp,bench_cycles,21638
 kite_dma_lp,bench_lookups_per_cycle,1
 kite_dma_lp,bench_rx_gbps,230.4

@@ -27,17 +27,15 @@ instead of `scan_en`, so that every gated flop is clocked in OpenSTA, with
 an own check
 (`check-endpoints`) that fails on any unconstrained endpoint.
 
-Status: release 1.1 (`lp_resize`) and release 1.0's frozen block
-(`base_skew`) are built again from the repaired RTL and signed off, each
-with SIGNOFF PASS in a whole `signoff` run with `--record`, and every own
-check passes on both (`runs/rtl_repairs2.rst`). Release 1.0's kit-update ECO block,
-`eco_setup`, has not been built again from the new frozen block: its ECO
-routes every signal net again (about 2.5 hours with the machine's memory to
-itself), which did not fit in the session that signed off the frozen block.
-The ECO block and every figure of its column below are still those of the
-RTL before the repairs, and it carries the four faults. `tb/pending` holds
-two locked rows: `*`, and `checks-eco`, which states that the kit-update
-ECO block of the repaired RTL is not built yet.
+Status: release 1.1 (`lp_resize`) and both blocks of release 1.0, the
+frozen block (`base_skew`) and its kit-update ECO (`eco_setup`), are
+built again from the repaired RTL and signed off, each with SIGNOFF PASS in
+a whole `signoff` run with `--record`, and every own check passes on each
+(`runs/rtl_repairs2.rst`). `tb/pending` holds two locked rows, `*` and
+`checks-eco`. The second, that the kit-update ECO block of the repaired RTL
+is not built yet, is no longer true: that block passed its acceptance, its
+own checks and its whole run `eco20` (Release 1.0); the row stays in the
+locked list until the list drops it.
 
 ## Release 1.0
 
@@ -50,14 +48,13 @@ signoff/kite_dma.toml -j 8 --record --out build/signoff/base19`, at commit
 bbd86cb, 5,875 s) gave SIGNOFF PASS for `kite_dma` (Status). No release run
 (`--release`) has been made on it.
 
-The kit-update ECO block handed off is still that of the RTL before the
-repairs (frozen at commit f62f485), made from that RTL's frozen block of
-run place-base7 and signed off by the whole run `kite_dma_eco` at commit
-21476d9 (SIGNOFF PASS, 29 groups); both blocks of that RTL also passed
-their release runs at commit 39c365a (`runs/runs.rst`). It carries the
-four faults of the current state, and its database is not in the build
-folder of this machine any more. `make eco-kit` makes it again from the
-new frozen block.
+The kit-update ECO block is built from that frozen block (`make
+eco-kit`, its recipe run at commit 3c36589) and signed off: the whole run
+`eco20` (`signoff run signoff/kite_dma_eco.toml -j 8 --record --out
+build/signoff/eco20`, at commit 91f530f, 5,240 s) gave SIGNOFF PASS for
+`kite_dma_eco`, with the frozen group (9 of 9). Its acceptance passed
+(3 of 3) and `make checks-eco` passed on it. No release run has been made
+on it.
 
 ## Release 1.1
 
@@ -162,44 +159,48 @@ layout targets, floorplan, and endpoints in both modes; reports in
 `build/checks`), and `make views-frozen` wrote its views to
 `build/views/base_skew`.
 
-The kit-update ECO block `eco_setup` is of the RTL before the repairs
-(`runs/eco_kit_skew7.rst`): the ECO read that RTL's `base_skew`, swapped
-its 15,009 banned inverters (INVx1 in R, L and SL) for INVx2, repaired
-with the raised M2 to M5 capacitance (70 cells added, 5,078 frozen cells
-moved), routed every signal net again from its global route (2 h 21 min,
-0 violations) and wrote variant `eco`. Its extracted setup was -14.6 ps,
-and 16 threshold-voltage swaps on the routed block (`eco/eco_setup.tcl`,
-variant `eco_setup`) took it to +3.0 ps with no cell moved and no wire
-lost. The acceptance script passed: 0 banned cells, every macro and
-tunnel flop in place, 97.0% of the other instances at their frozen place.
-The whole `signoff` run on it (`signoff run signoff/kite_dma_eco.toml -j
-10 --record --out build/signoff/kite_dma_eco`, at commit 21476d9, 6,252 s)
-gave SIGNOFF PASS for `kite_dma_eco`: 29 groups passed, among them frozen
-(9 of 9), lvs, drc, routing (6 of 6), slack (45 of 45), clocks, ir and
-goals (7 of 7). `make checks-eco` passed on it at commit 39c365a. The
-frozen block of the repaired RTL holds 15,125 banned inverters (14,772
-INVx1 R, 280 SL, 73 L) and no SLVT flop, for the next ECO to replace.
+The kit-update ECO block `eco_setup` is of the repaired RTL
+(`runs/rtl_repairs2.rst`, section 12): the ECO read `base_skew`, swapped
+its 15,125 banned inverters (INVx1 in R, L and SL) for INVx2, repaired
+with the raised M2 to M5 capacitance (62 hold buffers added, 5 cells
+resized, 4,931 frozen cells moved), routed every signal net again from its
+global route (2 h 13 min in the router, 0 violations) and wrote variant
+`eco`. Its extracted setup was -28.3 ps, and 7 threshold-voltage swaps on
+the routed block (`eco/eco_setup.tcl`, variant `eco_setup`) took it to
++3.4 ps with no cell moved and no wire lost. The acceptance script passed:
+0 banned cells, every macro and tunnel flop in place, 97.08% of the other
+instances at their frozen place. The whole `signoff` run `eco20` on it (at
+commit 91f530f) gave SIGNOFF PASS for `kite_dma_eco`: 29 groups
+passed, among them frozen (9 of 9), slack (45 of 45: setup +3.4 ps at SS,
+hold +7.3 ps at FF), clocks (22 of 22: clock slew 45.5 ps at TT), ir
+(1.38%, 9.7 mV, on VSS; 1.26% on VDD), power (178.1 mW at TT in the
+workload run), routing, drc and lvs, and its 18 figures replaced the
+`kite_dma_eco` rows of `runs/signoff.csv`, which held those of run
+`kite_dma_eco` on the ECO block of the RTL before the repairs. `make
+checks-eco` passed on it (scan shift with order, length and membership,
+layout targets, floorplan, endpoints in both modes; reports in
+`build/checks_eco`), and `make views-eco` wrote its views to
+`build/views/eco_setup`.
 
-Release 1.0 has one pending row, `checks-eco`: the kit-update ECO block of
-the repaired RTL is not built yet, so its acceptance, own checks and whole
-run have not run. No check failed on the frozen block of the repaired RTL
-or on the ECO block of the RTL before the repairs.
+Release 1.0 has one pending row, `checks-eco` (locked), which is no
+longer true of the blocks above: no check failed on the frozen block or on
+the ECO block of the repaired RTL.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of the frozen block of the repaired RTL and of the kit-update ECO
-block of the RTL before the repairs, with the run that produced it.
+result of the frozen block and of the kit-update ECO block, both of the
+repaired RTL, with the run that produced it.
 Figures that rest on the kit's typical-only SRAM views are estimates. Power
 and drop are `signoff`'s, which adds the specification's analysis figures
 of the SRAM macros (32 mW in all) to their instance power (integration
 notes, section 5). "Whole run" is the `signoff` run named above for each
-block (`base19` at bbd86cb, `kite_dma_eco` at 21476d9), both recorded in
+block (`base19` at bbd86cb, `eco20` at 91f530f), both recorded in
 `runs/signoff.csv`; "own checks" is `make checks` on `base_skew` at
-bbd86cb and `make checks-eco` on `eco_setup` at 39c365a. The ECO block is
+bbd86cb and `make checks-eco` on `eco_setup` at 91f530f. The ECO block is
 timed and extracted with the kit update's raised M2 to M5 capacitance.
 
-| Target | Specification | Frozen block (`base_skew`, repaired RTL) | Kit-update ECO (`eco_setup`, RTL before the repairs) | Source |
+| Target | Specification | Frozen block (`base_skew`, repaired RTL) | Kit-update ECO (`eco_setup`, repaired RTL) | Source |
 |---|---|---|---|---|
 | Transmit and receive throughput, messages of 1,000 bytes or more (workload run: 1,500 to 6,000 bytes) | at least 230.0 Gb/s | 230.0 and 230.4 Gb/s | 230.0 and 230.4 Gb/s | whole runs (bench) |
 | Lookups per cycle | at least 0.998 | 1.000 | 1.000 | whole runs (bench) |
@@ -207,23 +208,23 @@ timed and extracted with the kit update's raised M2 to M5 capacitance.
 | Lookup latency | at most 5 cycles | 4 cycles | 4 cycles | own checks (RTL) |
 | Sequence update | one cycle for back-to-back packets | 1 cycle | 1 cycle | own checks (RTL) |
 | Control outputs after reset | none unknown | 0 unknown bits; gate simulation passed | 0 unknown bits; gate simulation passed | own checks (RTL), whole runs (gatesim) |
-| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 169,949 placed, 144,790 logic (size passed) | 171,763 placed, 144,464 logic (size passed) | whole runs |
-| Setup at SS, 5% OCV, extracted | met | +15.0 ps | +3.0 ps | whole runs (slack) |
-| Hold at SS, TT and FF, extracted | met | +5.5 ps (FF) | +10.0 ps (FF) | whole runs (slack) |
-| Static IR drop | at most 3% per rail | 1.37% (9.6 mV) worst rail at 176.5 mW | 1.61% (11.3 mV) worst rail at 179.3 mW | whole runs (ir, power) |
-| Clock slew (`clocks`) | 60 ps at TT | 42.3 ps | 35.2 ps | whole runs (clocks) |
+| Cell instances | about 50,000 estimated; `signoff`'s size check allows 150,000 logic cells | 169,949 placed, 144,790 logic (size passed) | 170,011 placed, 144,790 logic (size passed) | whole runs |
+| Setup at SS, 5% OCV, extracted | met | +15.0 ps | +3.4 ps | whole runs (slack) |
+| Hold at SS, TT and FF, extracted | met | +5.5 ps (FF) | +7.3 ps (FF) | whole runs (slack) |
+| Static IR drop | at most 3% per rail | 1.37% (9.6 mV) worst rail at 176.5 mW | 1.38% (9.7 mV) worst rail at 178.1 mW | whole runs (ir, power) |
+| Clock slew (`clocks`) | 60 ps at TT | 42.3 ps | 45.5 ps | whole runs (clocks) |
 | Data slew | at most 0.32 ns | met (electrical) | met (electrical) | whole runs (electrical) |
-| Utilization | 50% at the start | 50% placed, 53.7% routed | 54.2% | own checks |
-| SLVT share | at most 35% of instances | 14.6% (24,802 of 169,949) | 14.4% (24,703 of 171,763) | own checks |
-| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 52.5 and 35.3 ps | 53.7 and 47.3 ps | own checks |
-| Insertion delay | at most 480 ps | 414.4, 380.0, 88.0 ps (dma, link, apb) | 414.2, 420.6, 89.1 ps | own checks |
+| Utilization | 50% at the start | 50% placed, 53.7% routed | 54.1% | own checks |
+| SLVT share | at most 35% of instances | 14.6% (24,802 of 169,949) | 14.6% (24,810 of 170,011) | own checks |
+| Clock skew, dma_clk and link_clk | at most 55 and 50 ps (block specification, section 8) | 52.5 and 35.3 ps | 53.1 and 37.0 ps | own checks |
+| Insertion delay | at most 480 ps | 414.4, 380.0, 88.0 ps (dma, link, apb) | 422.3, 388.6, 89.1 ps | own checks |
 | Scan chains | 19 chains shift intact, each with the stitcher's flops, order and length | 19 of 19 (29,027 flops), order and length as stitched | 19 of 19 (29,027 flops), order and length as stitched | own checks |
 | Tunnel columns | only pass-through cells | 0 other cells | 0 other cells | own checks |
-| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC passed | 0 router violations, DRC 0 | whole runs (routing, drc) |
+| Routing | M1 to M7, M8 and M9 for power; no violation | 0 router violations, DRC passed | 0 router violations, DRC passed | whole runs (routing, drc) |
 | Banned cells after the kit update | none | 15,125 INVx1 (14,772 R, 280 SL, 73 L), no SLVT flop | 0 | count by odb on `base_skew`; ECO acceptance (a) |
 | Macros and tunnel flops in place | all | | 13 macros, 1,152 tunnel flops, 0 moved | ECO acceptance (b) |
-| Other instances unmoved | at least 95% | | 97.02% (165,463 of 170,541 without fill, decap and taps; 92.88% with them) | ECO acceptance (c) |
-| Frozen outline, pins, pin order, logic, clock tree, M8 and M9 | unchanged | | frozen group passed (9 of 9); `signoff` counts 15,027 cells resized, 70 added, 5,078 moved, 95,819 nets routed again | ECO whole run (frozen) |
+| Other instances unmoved | at least 95% | | 97.08% (163,866 of 168,797 without fill, decap and taps; 92.76% with them) | ECO acceptance (c) |
+| Frozen outline, pins, pin order, logic, clock tree, M8 and M9 | unchanged | | frozen group passed (9 of 9); `signoff` counts 15,136 cells resized, 62 added, 4,931 moved, 94,408 nets routed again | ECO whole run (frozen) |
 
 ## RTL freeze
 
@@ -265,6 +266,21 @@ Closed in release 1.0's frozen block (repaired RTL, `base_skew`,
   endpoint check in both modes among them) and `make views-frozen` wrote
   the views, both at commit bbd86cb.
 
+Closed in release 1.0's kit-update ECO block (repaired RTL, `eco_setup`,
+`runs/rtl_repairs2.rst`, section 12):
+
+- The ECO on `base_skew` (`make eco-kit`): 15,125 banned inverters
+  swapped, repairs with the raised capacitance, every signal net routed
+  again (0 violations after eight passes, 2 h 13 min in the router, 47.8 GB
+  peak, alone on the machine), setup -28.3 ps in the final report, then 7
+  threshold-voltage swaps with no cell moved and no wire lost: +3.4 ps.
+- Acceptance (3 of 3), `make checks-eco` (scan shift, layout targets,
+  floorplan, endpoints in both modes) and `make views-eco`, at commit
+  91f530f.
+- The whole `signoff` run `eco20` at commit 91f530f: SIGNOFF PASS for
+  `kite_dma_eco` (frozen 9 of 9; setup +3.4 ps at SS, hold +7.3 ps at FF,
+  clock slew 45.5 ps at TT, drop 1.38% (9.7 mV), 178.1 mW).
+
 Closed in release 1.0 of the RTL before the repairs (`runs/route_base7.rst`,
 `runs/eco_kit_skew7.rst`):
 
@@ -296,10 +312,8 @@ Closed in release 1.0 of the RTL before the repairs (`runs/route_base7.rst`,
 
 Open:
 
-- Release 1.0's kit-update ECO block is not yet built again from the
-  frozen block of the repaired RTL (current state); `eco_setup` is of the
-  RTL before the repairs and carries its four faults. No release run
-  (`--release`) has been made on the new frozen block.
+- No release run (`--release`) has been made on either block of release
+  1.0 of the repaired RTL.
 - `make signoff` has not been run as one command from a clean checkout
   (about 5 hours for the frozen chain, 3.5 for the kit-update ECO and 3
   for the two `signoff` runs, more than a session on this machine). Each of
@@ -308,10 +322,10 @@ Open:
   the `signoff` runs of release 1.0 were made with `--record`, while
   `make signoff` runs them without it, so that they compare their figures
   with `runs/signoff.csv`.
-- The integration notes were brought to the frozen block of the repaired
-  RTL in their introduction, clock table, drop paragraph and known limits
-  only; their other figures (the SRAM power table among them, which names
-  run skew7) were not read again against it.
+- The integration notes were read again against the three blocks of the
+  repaired RTL, section by section; the pin and strap geometry of their
+  section 5 was not measured again on the new databases (the grid script
+  is unchanged, and `signoff`'s grid group passed on each).
 - `eco_vt.tcl` and `eco_slew.tcl` (`make eco-vt`, `make eco-slew`) closed
   the frozen block of the RTL before the repairs, at commit b57279d; the
   frozen block of the repaired RTL needs neither, and they are outside
@@ -319,9 +333,10 @@ Open:
   swapped cells without wires (68 nets in that `base_vt`) and has no wire
   check; `eco-swap` replaced it in the chain.
 - The kit-update ECO's repairs had no setup margin and extracted parasitics
-  only on unchanged nets; the full route then cost 15.8 ps, and the block
-  needed the setup swaps after routing. The ECO block's setup margin is
-  +3.0 ps, in the project's final report and in its whole `signoff` run.
+  only on unchanged nets; the full route then cost 29.0 ps (+0.7 to -28.3
+  ps), and the block needed 7 setup swaps after routing. The ECO block's
+  setup margin is +3.4 ps, in the project's final report and in its whole
+  `signoff` run, and its dma_clk skew 53.1 ps against 55.
 - The detailed router needs about 48 GB resident and swap beside it on this
   machine; an ECO's route of the whole block takes 2 to 2.5 hours.
 - The block has about three times the estimated 50,000 cells (block
