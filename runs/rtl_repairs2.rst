@@ -597,6 +597,11 @@ views VIEW_VARIANT=eco_setup NUM_CORES=4``, one OpenROAD run a corner)
 wrote the views of ``eco_setup`` to ``build/views/eco_setup`` in 16
 minutes, and the recipe of ``make checks-eco`` (the layout checks of
 ``checks/layout.mk`` on ``eco_setup``) passed, both at commit 91f530f.
+After the run, ``make -f eco/eco.mk probe-setup-wires NUM_CORES=4`` at
+commit 21fbbe0 ran ``eco_setup.tcl`` on this ``eco`` with every swap also
+destroying its output net's wires: it stopped on its wire check
+("171845 nets with wires before the swaps, 59 without after"), so the
+check that keeps the 7 setup swaps' wires still fails on a bad input.
 From ``build/checks_eco/summary.txt``:
 
 .. code-block:: text
