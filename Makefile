@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 .PHONY: all test ci lint bench cases model synth floorplan place cts route finish \
         eco-hold eco-vt eco-slew eco-swap eco-skew views ci-place signoff signoff-run signoff-function checks clean \
-        eco-kit signoff-eco signoff-eco-run checks-eco views-frozen views-eco \
+        eco-kit signoff-frozen signoff-eco signoff-eco-run checks-eco views-frozen views-eco \
         synth-lp floorplan-lp place-lp cts-lp route-lp finish-lp eco-swap-lp eco-skew-lp eco-patch-lp eco-resize-lp eco-lp eco-gate-lp views-lp checks-lp signoff-lp signoff-lp-run
 
 all: views
@@ -60,11 +60,25 @@ checks:
 	cat build/checks/summary.txt; \
 	exit $$status
 
-# The sign-off run and the own checks run side by side once the views exist;
-# -k lets each finish when the other fails, and make fails if either did.
-signoff: views-frozen eco-skew
+# Every level from a clean checkout: release 1.0's frozen block, its
+# kit-update ECO block and release 1.1's clock-gated block, each built, then
+# given its whole signoff run and its own checks side by side (-k lets each
+# finish when the other fails). A block that fails does not stop the next
+# one, except that the ECO block is not built on a frozen block that failed
+# to build; make fails if any step did.
+signoff:
+	@status=0; \
+	if $(MAKE) --no-print-directory views-frozen eco-skew; then \
+	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	else \
+	  status=1; echo "signoff: the frozen block did not build, so neither it nor its kit-update ECO block is signed off"; \
+	fi; \
+	$(MAKE) --no-print-directory signoff-lp || status=1; \
+	exit $$status
+
+signoff-frozen: views-frozen eco-skew
 	$(MAKE) --no-print-directory -k -j 2 signoff-run checks
-	$(MAKE) --no-print-directory signoff-eco
 
 # Neither sign-off run records: each compares its figures with the released
 # ones in runs/signoff.csv (signoff's record group), so that a rebuild from a

@@ -430,7 +430,7 @@ when memory and swap are short.
 | `make views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty at each corner (one OpenROAD run a corner) of both blocks: `make views-frozen` into `build/views/base_skew`, `make views-eco` (after the kit-update ECO) into `build/views/eco_setup` |
 | `make checks` | the project's own checks: reset X-check, lookup latency, sequence update, scan shift, layout targets, the floorplan check and the endpoint check of both SDC files on the routed block |
 | `make -f checks/layout.mk probe-endpoints ODB=...` | the fault test of the endpoint check: the shift SDC with `scan_en` held at 1 must fail it |
-| `make signoff` | the frozen block's views, its whole `signoff` run and the own checks, then the kit-update ECO, its acceptance, its views, its whole `signoff` run and `make checks-eco`; the two `signoff` runs compare their figures with `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout: the frozen block's views, its whole `signoff` run and the own checks (`make signoff-frozen`), then the kit-update ECO, its acceptance, its views, its whole `signoff` run and `make checks-eco` (`make signoff-eco`), then release 1.1 (`make signoff-lp`); a block that fails does not stop the next, except that no ECO block is built on a frozen block that failed to build, and make fails if any step failed; the three `signoff` runs compare their figures with `runs/signoff.csv` |
 | `make synth-lp`, `floorplan-lp`, `place-lp`, `cts-lp`, `route-lp`, `finish-lp` | release 1.1: the stages of the clock-gated block, variant `lp` (`flow/lp.mk`, `flow/config_lp.mk`), each rerun only when the content of its inputs changed |
 | `make eco-swap-lp`, `eco-skew-lp`, `eco-patch-lp`, `eco-resize-lp` | release 1.1: the closing stages on the routed `lp`, each keeping every wire: threshold-voltage swaps for setup and hold (`flow/scripts/eco_swap.tcl`, variant `lp_swap`), clock leaf swaps for skew with 12 ps of setup kept (`flow/scripts/eco_skew.tcl`, variant `lp_skew`), the metal patches of `flow/patches/lp_skew.txt` (`flow/scripts/eco_patch.py`, variant `lp_skew_patch`), and the cells of `flow/resizes/lp_skew_patch.txt` one size up in place (`flow/scripts/eco_resize.py`, variant `lp_resize`, the block handed off) |
 | `make eco-lp`, `make eco-gate-lp` | the closing ECO round and the clock gate ECO of the release 1.1 of commit 1ecbc5c (variants `lp_eco` and `lp_eco_gate`, every signal net routed again); not part of `make signoff-lp` |
