@@ -528,7 +528,8 @@ the block takes 2% (14 mV) and leaves 1% to the chip. The workload run gives
 average of 4 uA/um2, and over a staging slice up to 28 uA/um2.
 
 VDD and VSS run as M1 and M2 rails under every row, M5 and M6 straps, and an
-M7, M8 and M9 mesh, with the block's power pins on M9. Over the macros the M5
+M7, M8 and M9 mesh, with the block's power pins on M9. Each M1 rail joins
+the M2 rail above it by one cut every 0.54 um. Over the macros the M5
 straps are five times as dense and land on the macros' M4 supply pins. The
 grid is listed in the following table.
 
