@@ -50,7 +50,7 @@ KIT_HOLD_MARGIN  ?= 8
 KIT_ECO_SCRIPTS   = $(KITE_ROOT)/eco/eco_common.tcl $(KITE_ROOT)/eco/eco_extract.tcl \
                     $(KITE_ROOT)/eco/eco.tcl $(KITE_ROOT)/flow/scripts/tunnel_fence.tcl \
                     $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl \
-                    $(KITE_ROOT)/flow/scripts/drt_retry.tcl \
+                    $(KITE_ROOT)/flow/scripts/drt_retry.tcl $(KITE_ROOT)/flow/scripts/drt_gcells.tcl \
                     $(KITE_ROOT)/flow/scripts/eco_route.tcl
 KIT_ECO_INPUTS    = $(FROZEN_RESULTS)/6_final.odb $(FROZEN_RESULTS)/6_final.sdc \
                     $(addprefix $(KIT_DIR)/,$(KIT_FILES)) $(KIT_ECO_SCRIPTS)

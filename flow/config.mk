@@ -140,6 +140,12 @@ export CAP_MARGIN  = 20
 # ------------------------------------------------------------------------------
 
 export MIN_CLK_ROUTING_LAYER = M4
+
+# The detailed router works on gcells of 1.14 um, twice global routing's,
+# so that the margins of its windows hold fewer shapes (drt_pre.tcl,
+# drt_gcells.tcl; ECO routes set the same in drt_retry.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(KITE_FLOW)/scripts/drt_pre.tcl
+export KITE_DRT_GCELL       = 1.14
 export PRE_GLOBAL_ROUTE_TCL  = $(KITE_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KITE_FLOW)/scripts/grt_post.tcl
 

@@ -103,7 +103,7 @@ KITE_SETUP_MARGIN ?= 20
 ECO_STAMP        = $(ECO_RESULTS)/eco_hold.stamp
 ECO_INPUTS_HASH  = cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc \
                    $(KITE_ROOT)/flow/scripts/eco_hold.tcl \
-                   $(KITE_ROOT)/flow/scripts/drt_retry.tcl \
+                   $(KITE_ROOT)/flow/scripts/drt_retry.tcl $(KITE_ROOT)/flow/scripts/drt_gcells.tcl \
                    $(KITE_ROOT)/flow/scripts/skew_balance.tcl \
                    $(KITE_ROOT)/flow/scripts/eco_route.tcl | sha1sum | cut -c1-40; \
                    echo margin=$(KITE_HOLD_MARGIN) setup=$(KITE_SETUP_MARGIN)
@@ -186,7 +186,7 @@ KITE_SLEW_MARGIN ?= 20
 SLEW_INPUTS_HASH = { cat $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc; \
                    $(SPEF_CONTENT) $(VT_RESULTS)/6_final.spef; \
                    cat $(KITE_ROOT)/flow/scripts/eco_slew.tcl $(KITE_ROOT)/eco/eco_common.tcl \
-                   $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl $(KITE_ROOT)/flow/scripts/drt_retry.tcl \
+                   $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl $(KITE_ROOT)/flow/scripts/drt_retry.tcl $(KITE_ROOT)/flow/scripts/drt_gcells.tcl \
                    $(KITE_ROOT)/flow/scripts/eco_route.tcl; } | sha1sum | cut -c1-40; \
                    echo slew=$(KITE_SLEW_MARGIN)
 
@@ -236,7 +236,7 @@ CLOSE_INPUTS_HASH = { cat $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc; \
                     $(SPEF_CONTENT) $(RESULTS)/6_final.spef; \
                     cat $(KITE_ROOT)/flow/scripts/eco_close.tcl $(KITE_ROOT)/flow/scripts/eco_split.tcl \
                     $(KITE_ROOT)/eco/eco_common.tcl \
-                    $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl $(KITE_ROOT)/flow/scripts/drt_retry.tcl \
+                    $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl $(KITE_ROOT)/flow/scripts/drt_retry.tcl $(KITE_ROOT)/flow/scripts/drt_gcells.tcl \
                     $(KITE_ROOT)/flow/scripts/eco_route.tcl; } | sha1sum | cut -c1-40; \
                     echo slew=$(KITE_CLOSE_SLEW) setup=$(KITE_CLOSE_SETUP) hold=$(KITE_CLOSE_HOLD)
 
@@ -366,7 +366,7 @@ CLKGATE_INPUTS_HASH = { cat $(CLOSE_RESULTS)/6_1_fill.odb $(CLOSE_RESULTS)/6_1_f
                       $(SPEF_CONTENT) $(CLOSE_RESULTS)/6_final.spef; \
                       cat $(KITE_ROOT)/flow/scripts/eco_clkgate.tcl $(KITE_ROOT)/flow/scripts/skew_balance.tcl \
                       $(KITE_ROOT)/eco/eco_common.tcl $(KITE_ROOT)/flow/scripts/tunnel_clear.tcl \
-                      $(KITE_ROOT)/flow/scripts/drt_retry.tcl; } | sha1sum | cut -c1-40; \
+                      $(KITE_ROOT)/flow/scripts/drt_retry.tcl $(KITE_ROOT)/flow/scripts/drt_gcells.tcl; } | sha1sum | cut -c1-40; \
                       echo slew=$(KITE_CLKGATE_SLEW) target=$(KITE_CLKGATE_TARGET) setup=$(KITE_CLOSE_SETUP)
 
 .PHONY: eco-clkgate

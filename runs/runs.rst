@@ -77,6 +77,10 @@ violation count after its last pass.
    base_skew         clock leaf swaps      routed      +15.0      0         +5.5    0         0    31,050      rtl_repairs2.rst
    eco (build 9)     kit update on skew    routed      -28.3      -356.9    +9.4    0         0    31,275      rtl_repairs2.rst
    eco_setup         setup swaps           routed      +3.4       0         +9.4    0         0    31,275      rtl_repairs2.rst
+   base (build 10)   repaired RTL          DR trials                                                           route_memory.rst
+   base (build 11)   rail cuts 0.54 um     global      +9.9       0         +7.1    0                          route_memory.rst
+   base (build 11)   rail cuts 0.54 um     DR stopped                                                          route_memory.rst
+   drt-gcell2        1.14 um DR gcells     DR trial                                                            route_memory.rst
    closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
    route-trial       as place-base3        CTS         -47.7      -3404     +11.5                              route_trial.rst
    route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst

@@ -2,16 +2,19 @@
 # ------------------------------------------------------------------------------
 # check_memory.sh  Stop before detailed routing when memory and swap are short
 # ------------------------------------------------------------------------------
-# The detailed router keeps the results of a whole batch of routing windows
-# (about a quarter of the die in its first pass) until the batch ends. On
-# this block the router peaked at 47.8 GB resident with 23.9 GB in swap, 72
-# GB in all, on 8 threads (run place-base4, runs/route_base4.rst), on a
-# machine of 47 GB. Without enough memory and swap the kernel kills the
-# router some way in; this check fails at once.
+# The detailed router keeps the design-rule view of every routing window of
+# a batch (a quarter of the die, each window with a 2 um margin) until the
+# batch ends. On global routing's 0.57 um gcells it held 46.4 to 48.9 GB
+# resident on 8 threads (runs/route_memory.rst); the flow's router now works
+# on 1.14 um gcells (drt_gcells.tcl), which give the margins about half the
+# shapes. The default of 42 GB lets a machine of 47 GB without swap route;
+# the router's memory with the coarser gcells is that of trial drt-gcell2
+# (runs/route_memory.rst, section 5). Without enough memory and swap the
+# kernel kills the router some way in; this check fails at once.
 #
-# Usage: check_memory.sh [NEEDED_GB]   (default 76)
+# Usage: check_memory.sh [NEEDED_GB]   (default 42)
 set -euo pipefail
-needed_gb=${1:-76}
+needed_gb=${1:-42}
 meminfo=${KITE_MEMINFO:-/proc/meminfo}
 if [[ ! -r $meminfo ]]; then
   echo "check_memory: cannot read $meminfo" >&2

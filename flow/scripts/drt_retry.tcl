@@ -8,8 +8,13 @@
 # loses its wires too and routing runs again, at most three rounds. Any
 # other error, or a DRT-1231 whose net has no wires, stops the stage.
 
+# The router works on gcells of KITE_DRT_GCELL um, as in the route stage
+# (drt_gcells.tcl): an ECO's global route sets global routing's own grid.
+source [file join [file dirname [info script]] drt_gcells.tcl]
+
 proc kite_detailed_route {drc_report log_file} {
   set block [ord::get_db_block]
+  kite_drt_gcells $::env(KITE_DRT_GCELL)
   for {set round 1} {1} {incr round} {
     if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
       return

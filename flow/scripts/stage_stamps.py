@@ -36,7 +36,8 @@ STAGES = [
                    "flow/scripts/cts_post.tcl",
                    "flow/scripts/scan_restitch.tcl", "flow/scripts/port_buffers.tcl"]),
     ("route", "5_", ["config:Routing", "flow/scripts/grt_pre.tcl", "flow/scripts/grt_post.tcl",
-                     "flow/scripts/skew_balance.tcl"]),
+                     "flow/scripts/skew_balance.tcl", "flow/scripts/drt_pre.tcl",
+                     "flow/scripts/drt_gcells.tcl"]),
     ("finish", "6_", ["config:Final report and GDS", "flow/scripts/final_pre.tcl"]),
 ]
 

@@ -37,6 +37,17 @@ is not built yet, is no longer true: that block passed its acceptance, its
 own checks and its whole run `eco20` (Release 1.0); the row stays in the
 locked list until the list drops it.
 
+The route stage changed after those runs, so that the detailed router,
+which held 46 to 49 GB resident with swap beside it, fits in a machine of
+47 GB without swap (`runs/route_memory.rst`): each M1 rail now joins its
+M2 rail by one cut every 0.54 um (`flow/scripts/pdn.tcl`) in place of
+pdngen's cut every 36 nm, and the router works on gcells of 1.14 um, twice
+global routing's (`flow/scripts/drt_gcells.tcl`). The three signed-off
+databases were built before both changes. No block has been routed to the
+end with both, and none is signed off with them: `make signoff` has not
+run to its end from a clean checkout, and its `signoff` runs compare
+their figures with those of the earlier blocks in `runs/signoff.csv`.
+
 ## Release 1.0
 
 Release 1.0 hands off two routed databases: the frozen block, variant
@@ -315,17 +326,30 @@ Open:
 - No release run (`--release`) has been made on either block of release
   1.0 of the repaired RTL.
 - `make signoff` has not been run as one command from a clean checkout
-  (about 5 hours for the frozen chain, 3.5 for the kit-update ECO and 3
-  for the two `signoff` runs, more than a session on this machine). Each of
-  its steps was run on this machine with the results of the steps before it
-  kept in `build/`, with the commands that this README and `runs/` name;
-  the `signoff` runs of release 1.0 were made with `--record`, while
-  `make signoff` runs them without it, so that they compare their figures
-  with `runs/signoff.csv`.
+  (about 5 hours for the frozen chain, 3.5 for the kit-update ECO, 5 for
+  release 1.1 and 4.5 for the three `signoff` runs, more than a session
+  on this machine). On a new machine from an empty build folder, its
+  first stages ran (`make cts`, then `make route`): synthesis, floorplan,
+  placement and the tree stage of the frozen block passed, and on a
+  machine of 47 GB without swap the route stage stops at
+  `flow/scripts/check_memory.sh`, whose limit then was 76 GB (this
+  machine's `/proc/meminfo` with its swap line set to 0,
+  `runs/route_memory.rst`, section 1). With the present rail cuts and
+  router gcells the stage has not run to its end. Before them, each step
+  of `make signoff` had run on this machine with the results of the steps
+  before it kept in `build/`; those `signoff` runs were made with
+  `--record`, while `make signoff` runs them without it, so that they
+  compare their figures with `runs/signoff.csv`, which holds the figures
+  of blocks built before the present rail cuts and router gcells.
+- Release 1.1's closing stages read lists written from its earlier routed
+  block (`flow/patches/lp_skew.txt`, `flow/resizes/lp_skew_patch.txt`);
+  a block routed again can need them written again from its own sign-off
+  run.
 - The integration notes were read again against the three blocks of the
   repaired RTL, section by section; the pin and strap geometry of their
   section 5 was not measured again on the new databases (the grid script
-  is unchanged, and `signoff`'s grid group passed on each).
+  has changed since only in its M1 to M2 cuts, and `signoff`'s grid group
+  passed on each).
 - `eco_vt.tcl` and `eco_slew.tcl` (`make eco-vt`, `make eco-slew`) closed
   the frozen block of the RTL before the repairs, at commit b57279d; the
   frozen block of the repaired RTL needs neither, and they are outside
@@ -337,8 +361,13 @@ Open:
   ps), and the block needed 7 setup swaps after routing. The ECO block's
   setup margin is +3.4 ps, in the project's final report and in its whole
   `signoff` run, and its dma_clk skew 53.1 ps against 55.
-- The detailed router needs about 48 GB resident and swap beside it on this
-  machine; an ECO's route of the whole block takes 2 to 2.5 hours.
+- The detailed router held 46.7 to 48.9 GB resident with up to 30 GB in
+  swap on the blocks above. With the sparse rail cuts alone it still
+  reached 46.4 GB (build 11, stopped at its second pass); with the
+  coarser gcells as well, its memory to the end of a route is measured
+  only in trial drt-gcell2 (`runs/route_memory.rst`). The coarser gcells
+  halve the speed of the first pass. An ECO's route of the whole block
+  took 2 to 2.5 hours before these changes.
 - The block has about three times the estimated 50,000 cells (block
   specification, section 2.8).
 - A lost RESTART packet can go undetected (review table, M1).
@@ -392,9 +421,9 @@ Open in release 1.1:
   `lp_resize` above (`signoff`'s power figures of the two whole runs). The
   plan compares with the split of the first whole run on place-base4
   (block specification, sections 14 and 14.5).
-- The detailed router needs about 47 GB resident and swap beside it
-  (46.7 GB in this build's route at 8 threads), and cannot share the
-  machine with a whole `signoff` run.
+- The detailed router of this build held 46.7 GB resident at 8 threads
+  with swap beside it. Release 1.1 has not been built with the present
+  rail cuts and router gcells.
 - `make signoff-lp` has not been run as one command from a clean checkout.
   This build ran its stages from an empty build folder with 8 threads
   through the final report (`make -f flow/lp.mk finish-lp`), and the four
@@ -407,13 +436,12 @@ The project needs the tools of the machine image: Yosys with read_slang,
 Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7
 platform, and the `signoff` command, which is the project's sign-off.
 `rumur` (Debian package) is needed only for `make model`. Detailed routing
-needs about 80 GB of memory and swap: the router of run place-base7 peaked at
-47.8 GB resident with up to 27 GB in swap, that of build 9 at 48.9 GB with
-up to 24 GB, and the slew ECO's route at 47.7
-GB with about 30 GB in swap. On a machine of 47 GB, add swap on a file
-outside the repository (`fallocate`, `mkswap`, `swapon`);
-`flow/scripts/check_memory.sh` stops the route stage before the router starts
-when memory and swap are short.
+takes the most memory: run one route at a time. With the sparse rail cuts
+and the router's 1.14 um gcells the router is meant to fit in a machine of
+47 GB without swap; its whole route has been measured only in trial
+drt-gcell2 (`runs/route_memory.rst`). `flow/scripts/check_memory.sh` stops
+the route stage before the router starts when memory and swap together are
+under 42 GB.
 
 | Command | What it does |
 |---|---|
