@@ -158,5 +158,29 @@ about half the speed.
 5. Trial drt-gcell2: the whole route with 1.14 um gcells
 =========================================================
 
-(The trial was still running when this record was written; its figures
-follow when it ends.)
+Trial drt-gcell2 runs ORFS's detailed-route step (``do-5_2_route``, 8
+threads) on a copy of build 11's global-route database in a scratch
+variant, with the flow's ``flow/config.mk`` and ``drt_pre.tcl`` at commit
+ae0a357, which set the grid to 300 x 151 gcells of 1.14 um. Its first
+pass, beside build 11's on the same database (section 3):
+
+.. table:: First pass with 1.14 um gcells (drt-gcell2) and 0.57 um gcells (build 11)
+
+   ========  ===================  ===================  ===========
+   Progress  drt-gcell2 MB, min   build 11 MB, min     Violations
+   ========  ===================  ===================  ===========
+   start     5,637                5,067                0
+   10%       10,559, 4.4          15,295, 2.5          0
+   20%       15,934, 7.8          26,248, 5.1          0
+   30%       18,144, 11.3         31,254, 7.6          9,079
+   40%       18,409, 15.8         31,434, 10.8         9,079
+   50%       19,389, 19.6         34,441, 13.4         9,079
+   60%       20,402, 24.3         35,699, 17.4         18,547
+   70%       20,344, 28.7         36,213, 22.2         18,547
+   80%       22,732, 34.0         42,246, 26.1         28,886
+   ========  ===================  ===================  ===========
+
+The violations column is drt-gcell2's. The resident set stayed under 23.5
+GB to 80% of the pass, with no swap in use. The trial was still running
+when this record was written; the end of its first pass, its later passes
+and its peak are not in this record yet.

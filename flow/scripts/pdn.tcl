@@ -42,12 +42,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.400 -pitch 6.0  -off
 # Default via arrays between M6 and M7 and between M8 and M9 break the cut
 # spacing rules of the kit, so their cut pitch is set here.
 #
-# Each M1 rail joins the M2 rail above it by one cut every 0.54 um (about
-# 334,000 cuts in the core). pdngen's default, a cut at every 36 nm, puts 5.0
-# million cuts on the rails, more than the cells' M1 shapes; the detailed
-# router holds the shapes of every window of a batch (a quarter of the die)
-# until the batch ends, and those cuts alone then take about 14 GB
-# (runs/route_memory.rst).
+# Each M1 rail joins the M2 rail above it by one cut every 0.54 um (334,258
+# cuts in the core). pdngen's default, a cut at every 36 nm, puts 5.0
+# million cuts on the rails, more than the cells' 3.7 million M1 shapes; the
+# detailed router holds the shapes of every window of a batch (a quarter of
+# the die) until the batch ends, and with those cuts it held half as much
+# again in the first tenth of its first pass (runs/route_memory.rst,
+# section 2).
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
