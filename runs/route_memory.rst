@@ -178,9 +178,17 @@ pass, beside build 11's on the same database (section 3):
    60%       20,402, 24.3         35,699, 17.4         18,547
    70%       20,344, 28.7         36,213, 22.2         18,547
    80%       22,732, 34.0         42,246, 26.1         28,886
+   90%       22,618, 40.1         42,163, 31.0         28,886
+   end       21,332, 46.9         44,374, 35.7         67,090
    ========  ===================  ===================  ===========
 
-The violations column is drt-gcell2's. The resident set stayed under 23.5
-GB to 80% of the pass, with no swap in use. The trial was still running
-when this record was written; the end of its first pass, its later passes
-and its peak are not in this record yet.
+The violations column is drt-gcell2's; build 11 ended its first pass with
+58,614. The router reported a peak of 23,917 MB for the pass, against
+45,400 MB for build 11's, and the resident set (``VmHWM``) reached 24.0 GB
+by 20% of the second pass, with no swap in use at any sample. After the
+first pass the wires measured 1,483,615 um with 2,061,755 vias
+(M2 315,177 um, M4 398,423 um, M5 100,482 um, M6 196,915 um, M7 5,723 um).
+
+The trial was still running when this record was written: its later
+passes, whether they end with no violation, and its peak over the whole
+route are not in this record yet.

@@ -364,10 +364,11 @@ Open:
 - The detailed router held 46.7 to 48.9 GB resident with up to 30 GB in
   swap on the blocks above. With the sparse rail cuts alone it still
   reached 46.4 GB (build 11, stopped at its second pass); with the
-  coarser gcells as well it stayed under 23.5 GB to 80% of its first pass
-  (trial drt-gcell2), and its memory over a whole route has not been
-  measured (`runs/route_memory.rst`). The coarser gcells made the first
-  pass about 1.3 times as long. An ECO's route of the whole block
+  coarser gcells as well it peaked at 23.9 GB in its first pass (trial
+  drt-gcell2), which ended with 67,090 violations against 58,614, and
+  neither its memory over a whole route nor whether that route ends with
+  no violation has been measured (`runs/route_memory.rst`). The coarser
+  gcells made the first pass 1.3 times as long. An ECO's route of the whole block
   took 2 to 2.5 hours before these changes.
 - The block has about three times the estimated 50,000 cells (block
   specification, section 2.8).
@@ -438,10 +439,10 @@ Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7
 platform, and the `signoff` command, which is the project's sign-off.
 `rumur` (Debian package) is needed only for `make model`. Detailed routing
 takes the most memory: run one route at a time. With the sparse rail cuts
-and the router's 1.14 um gcells the router stayed under 23.5 GB resident
-to 80% of its first pass (trial drt-gcell2, `runs/route_memory.rst`),
-against 42.2 GB on global routing's gcells; its memory over a whole route
-has not been measured. `flow/scripts/check_memory.sh` stops
+and the router's 1.14 um gcells the router peaked at 23.9 GB in its first
+pass (trial drt-gcell2, `runs/route_memory.rst`), against 45.4 GB on
+global routing's gcells; its memory over a whole route has not been
+measured. `flow/scripts/check_memory.sh` stops
 the route stage before the router starts when memory and swap together are
 under 42 GB.
 
