@@ -189,6 +189,24 @@ by 20% of the second pass, with no swap in use at any sample. After the
 first pass the wires measured 1,483,615 um with 2,061,755 vias
 (M2 315,177 um, M4 398,423 um, M5 100,482 um, M6 196,915 um, M7 5,723 um).
 
-The trial was still running when this record was written: its later
-passes, whether they end with no violation, and its peak over the whole
-route are not in this record yet.
+Its later passes, against build 9's route on 0.57 um gcells with the
+dense rail cuts (``runs/rtl_repairs2.rst``, section 10):
+
+.. table:: Passes of trial drt-gcell2 and of build 9
+
+   ======  ==========================  ========================
+   Pass    drt-gcell2 violations, min  build 9 violations
+   ======  ==========================  ========================
+   0       67,090, 46.9                58,609
+   1       8,996, 41.4                 8,175
+   2       7,867, 40.3                 5,596
+   3       3,689 at 60% of the pass    not recorded
+   ======  ==========================  ========================
+
+The router's peak stayed at 26,152 MB (first reached in the second pass),
+and no sample showed swap in use. The third pass was still running when
+the session ended, so whether the route ends with no violation, in how
+many passes and in what time, is not known. The coarser gcells make each
+pass slower and left more violations after the second and third passes
+than build 9 had; a whole route on them, and the finish, closing stages
+and sign-off after it, are the next work.

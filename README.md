@@ -364,11 +364,12 @@ Open:
 - The detailed router held 46.7 to 48.9 GB resident with up to 30 GB in
   swap on the blocks above. With the sparse rail cuts alone it still
   reached 46.4 GB (build 11, stopped at its second pass); with the
-  coarser gcells as well it peaked at 23.9 GB in its first pass (trial
-  drt-gcell2), which ended with 67,090 violations against 58,614, and
-  neither its memory over a whole route nor whether that route ends with
-  no violation has been measured (`runs/route_memory.rst`). The coarser
-  gcells made the first pass 1.3 times as long. An ECO's route of the whole block
+  coarser gcells as well it peaked at 26.2 GB over three passes (trial
+  drt-gcell2, no swap in use), but those passes left 67,090, 8,996 and
+  7,867 violations against build 9's 58,609, 8,175 and 5,596, each pass
+  took about 40 to 47 minutes, and the trial did not reach its end:
+  whether a route on these gcells ends with no violation, and in what
+  time, is not known (`runs/route_memory.rst`). An ECO's route of the whole block
   took 2 to 2.5 hours before these changes.
 - The block has about three times the estimated 50,000 cells (block
   specification, section 2.8).
@@ -439,10 +440,10 @@ Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7
 platform, and the `signoff` command, which is the project's sign-off.
 `rumur` (Debian package) is needed only for `make model`. Detailed routing
 takes the most memory: run one route at a time. With the sparse rail cuts
-and the router's 1.14 um gcells the router peaked at 23.9 GB in its first
-pass (trial drt-gcell2, `runs/route_memory.rst`), against 45.4 GB on
-global routing's gcells; its memory over a whole route has not been
-measured. `flow/scripts/check_memory.sh` stops
+and the router's 1.14 um gcells the router peaked at 26.2 GB over the
+first three passes of trial drt-gcell2 (`runs/route_memory.rst`), against
+45.4 GB in the first pass on global routing's gcells; that trial did not
+reach the end of its route. `flow/scripts/check_memory.sh` stops
 the route stage before the router starts when memory and swap together are
 under 42 GB.
 
