@@ -32,10 +32,9 @@ frozen block (`base_skew`) and its kit-update ECO (`eco_setup`), are
 built again from the repaired RTL and signed off, each with SIGNOFF PASS in
 a whole `signoff` run with `--record`, and every own check passes on each
 (`runs/rtl_repairs2.rst`). `tb/pending` holds two locked rows, `*` and
-`checks-eco`. The second, that the kit-update ECO block of the repaired RTL
-is not built yet, is no longer true: that block passed its acceptance, its
-own checks and its whole run `eco20` (Release 1.0); the row stays in the
-locked list until the list drops it.
+`make-signoff`: `make signoff` from a clean checkout has not yet given
+SIGNOFF PASS at every level with its own checks passing (see the route
+stage below); the row is dropped when one such run has.
 
 The route stage changed after those runs, so that the detailed router,
 which held 46 to 49 GB resident with swap beside it, fits in a machine of
@@ -193,9 +192,9 @@ layout targets, floorplan, endpoints in both modes; reports in
 `build/checks_eco`), and `make views-eco` wrote its views to
 `build/views/eco_setup`.
 
-Release 1.0 has one pending row, `checks-eco` (locked), which is no
-longer true of the blocks above: no check failed on the frozen block or on
-the ECO block of the repaired RTL.
+Release 1.0 has one pending row, `make-signoff` (locked): the blocks
+above were each built and signed off by their own targets, not by one
+`make signoff` from a clean checkout.
 
 ## Targets and results
 
