@@ -114,12 +114,18 @@ def stamp_path(variant, stage):
     return WORK / "stamps" / variant / f"{stage}.sha"
 
 
+# ORFS makes clock_period.txt from SDC_FILE ahead of synthesis, and reruns
+# synthesis when it is older than that file (a new checkout dates every file).
+UNPREFIXED = {"1_": ["clock_period.txt"]}
+
+
 def results_of(variant, prefix):
     found = []
     for folder in ("results", "logs", "reports"):
         base = WORK / folder / "asap7" / "kite_dma" / variant
         if base.is_dir():
-            found.extend(path for path in base.iterdir() if path.name.startswith(prefix))
+            found.extend(path for path in base.iterdir()
+                         if path.name.startswith(prefix) or path.name in UNPREFIXED.get(prefix, []))
     return found
 
 
