@@ -210,3 +210,44 @@ many passes and in what time, is not known. The coarser gcells make each
 pass slower and left more violations after the second and third passes
 than build 9 had; a whole route on them, and the finish, closing stages
 and sign-off after it, are the next work.
+
+6. Build 12: the route stage to its end with both changes
+=========================================================
+
+Build 12 is ``make route`` at commit 29933b0 (the flow's files are those of
+commit ae0a357 but for comments), 8 threads, on this machine of 47 GB with
+a 48 GB swap file present. A comment of ``pdn.tcl`` had changed since
+build 11, so the floorplan stage and every later one ran again from
+synthesis. For most of its detailed route, release 1.1's route stage
+(``make route-lp``, 8 threads) ran beside it; the machine then held up to
+42 GB in all, and no sample showed swap in use by either router.
+
+Global routing gave build 9's and build 11's figures (setup +9.9 ps, hold
++7.1 ps after the repairs, no overflow). The detailed route ended with no
+violation:
+
+.. table:: Passes of build 12's detailed route (1.14 um gcells)
+
+   ====================  ==========  =========
+   Pass                  Violations  Minutes
+   ====================  ==========  =========
+   0                     67,090      53.0
+   1                     8,996       46.2
+   2                     7,867       36.2
+   3                     179         13.7
+   4                     6           1.8
+   5 (guide tiles)       3           0.1
+   6 (guide tiles)       3           0.1
+   7 (stubborn tiles)    0           0.8
+   ====================  ==========  =========
+
+The first three passes left the same counts as trial drt-gcell2 (section
+5) on the same global-route database. The router took 2 h 32 min in all
+(build 9, on 0.57 um gcells with the dense rail cuts: 2 h 24 min, 0 after
+its sixth pass) and reported a peak of 26,080 MB; the step's peak resident
+set was 26.7 GB (``/usr/bin/time``), and none of its 288 samples of
+``VmSwap`` was above 0. The wires measure 1,457,095 um with 1,913,111 vias
+(M2 302,517 um, M3 456,579 um, M4 399,768 um, M5 95,301 um, M6 198,272 um,
+M7 4,656 um). The whole stage, global route included, took 4 h 16 min
+with the synthesis, floorplan, placement and tree stages (45.9 min for
+global routing, 2 h 44 min for the detailed-route step).

@@ -41,11 +41,14 @@ which held 46 to 49 GB resident with swap beside it, fits in a machine of
 47 GB without swap (`runs/route_memory.rst`): each M1 rail now joins its
 M2 rail by one cut every 0.54 um (`flow/scripts/pdn.tcl`) in place of
 pdngen's cut every 36 nm, and the router works on gcells of 1.14 um, twice
-global routing's (`flow/scripts/drt_gcells.tcl`). The three signed-off
-databases were built before both changes. No block has been routed to the
-end with both, and none is signed off with them: `make signoff` has not
-run to its end from a clean checkout, and its `signoff` runs compare
-their figures with those of the earlier blocks in `runs/signoff.csv`.
+global routing's (`flow/scripts/drt_gcells.tcl`). With both, the frozen
+block's route stage (build 12, `make route` at commit 29933b0) ended with
+no violation after 2 h 32 min of detailed routing, at a peak of 26.7 GB
+resident with no swap in use (`runs/route_memory.rst`, section 6). The
+three signed-off databases were built before both changes, and no block
+built with them is signed off yet: `make signoff` has not run to its end
+from a clean checkout, and its `signoff` runs compare their figures with
+those of the earlier blocks in `runs/signoff.csv`.
 
 ## Release 1.0
 
@@ -334,7 +337,8 @@ Open:
   `flow/scripts/check_memory.sh`, whose limit then was 76 GB (this
   machine's `/proc/meminfo` with its swap line set to 0,
   `runs/route_memory.rst`, section 1). With the present rail cuts and
-  router gcells the stage has not run to its end. Before them, each step
+  router gcells the frozen block's route stage ran to its end (build 12);
+  the stages after it have not yet run on that block. Before them, each step
   of `make signoff` had run on this machine with the results of the steps
   before it kept in `build/`; those `signoff` runs were made with
   `--record`, while `make signoff` runs them without it, so that they
@@ -363,13 +367,12 @@ Open:
 - The detailed router held 46.7 to 48.9 GB resident with up to 30 GB in
   swap on the blocks above. With the sparse rail cuts alone it still
   reached 46.4 GB (build 11, stopped at its second pass); with the
-  coarser gcells as well it peaked at 26.2 GB over three passes (trial
-  drt-gcell2, no swap in use), but those passes left 67,090, 8,996 and
-  7,867 violations against build 9's 58,609, 8,175 and 5,596, each pass
-  took about 40 to 47 minutes, and the trial did not reach its end:
-  whether a route on these gcells ends with no violation, and in what
-  time, is not known (`runs/route_memory.rst`). An ECO's route of the whole block
-  took 2 to 2.5 hours before these changes.
+  coarser gcells as well, build 12's route ended with no violation after
+  eight passes (67,090, 8,996, 7,867, 179, 6, 3, 3, 0; build 9 had
+  58,609, 8,175 and 5,596 after its first three) in 2 h 32 min, with a
+  peak of 26.7 GB resident and no swap in use (`runs/route_memory.rst`,
+  section 6). An ECO's route of the whole block took 2 to 2.5 hours
+  before these changes and has not been timed on the coarser gcells.
 - The block has about three times the estimated 50,000 cells (block
   specification, section 2.8).
 - A lost RESTART packet can go undetected (review table, M1).
