@@ -251,3 +251,23 @@ set was 26.7 GB (``/usr/bin/time``), and none of its 288 samples of
 M7 4,656 um). The whole stage, global route included, took 4 h 16 min
 with the synthesis, floorplan, placement and tree stages (45.9 min for
 global routing, 2 h 44 min for the detailed-route step).
+
+After the route, ``make views-frozen`` at commit 42a8d4b ran the frozen
+block's finish, eco-swap, eco-skew and views stages on build 12 (rc 0):
+the finish report gave dma_clk setup -10.8 ps (one endpoint) and hold +3.1
+ps; eco-swap's 5 threshold-voltage swaps took setup to +17.9 ps, hold
++3.1 ps, with every routed net unchanged; eco-skew's 4 clock-buffer swaps
+took the dma_clk late spread at SS from 60.5 to 55.8 ps (target 56.2),
+with no cell moved. No ``signoff`` run has been made on it.
+
+Release 1.1's route stage (``make route-lp``, build 5 of variant ``lp``,
+8 threads, beside build 12) also ended with no violation, after seven
+passes (54,980, 6,709, 6,000, 198, 31, 3, 0), in 1 h 53 min of detailed
+routing at a peak of 22.8 GB resident, with no swap in any of its 250
+samples; its global route gave setup +28.6 ps and hold -0.1 ps after the
+repairs. ``make views-lp`` then ran its finish, eco-swap (setup +20.4 ps,
+hold +4.5 ps) and eco-skew stages, and stopped in eco-patch-lp:
+``eco_patch: ERROR: net23351: the anchor (41877, 68355) lies on no M3
+shape of the net``. The patch list ``flow/patches/lp_skew.txt`` was
+written from the earlier routed block, and the new route has other M3
+shapes; it has to be written again from this block's own sign-off run.
