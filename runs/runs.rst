@@ -84,6 +84,8 @@ violation count after its last pass.
    base (build 12)   1.14 um DR gcells     global      +9.9       0         +7.1    0                          route_memory.rst
    base (build 12)   1.14 um DR gcells     routed      -10.8      -10.8     +3.1    0         0    31,050      route_memory.rst
    base_swap (b12)   setup, hold swaps     routed      +17.9      0         +3.1    0         0    31,050      route_memory.rst
+   lp (build 5)      1.14 um DR gcells     global      +28.6      0         -0.1    0                          route_memory.rst
+   lp_swap (b5)      setup, hold swaps     routed      +20.4      0         +4.5    0         0                route_memory.rst
    closing trial     place-base5 routed    ECO trial   +20.5                +8.0                               eco_trials.rst
    route-trial       as place-base3        CTS         -47.7      -3404     +11.5                              route_trial.rst
    route-trial       as place-base3        global      -30.1      -1072     +10.3   0                          route_trial.rst

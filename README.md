@@ -337,8 +337,13 @@ Open:
   `flow/scripts/check_memory.sh`, whose limit then was 76 GB (this
   machine's `/proc/meminfo` with its swap line set to 0,
   `runs/route_memory.rst`, section 1). With the present rail cuts and
-  router gcells the frozen block's route stage ran to its end (build 12);
-  the stages after it have not yet run on that block. Before them, each step
+  router gcells the frozen block's route stage ran to its end (build 12),
+  and `make views-frozen` then built its finish, eco-swap, eco-skew and
+  views stages; release 1.1's route stage also ended with no violation,
+  and `make views-lp` stopped in `eco-patch-lp`, since the patch list
+  `flow/patches/lp_skew.txt` names M3 shapes of the earlier routed block
+  (`runs/route_memory.rst`, section 6). No `signoff` run, kit-update ECO
+  or own check has run on these blocks. Before them, each step
   of `make signoff` had run on this machine with the results of the steps
   before it kept in `build/`; those `signoff` runs were made with
   `--record`, while `make signoff` runs them without it, so that they
